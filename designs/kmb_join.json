@@ -1,0 +1,94 @@
+{
+  "top": "kmb_join",
+  "files": [
+    "rtl/kmb_pkg.sv",
+    "rtl/kmb_join_pkg.sv",
+    "rtl/kmb_join.sv",
+    "rtl/kmb_join_compact.sv",
+    "rtl/kmb_join_ctrl.sv",
+    "rtl/kmb_join_decode.sv",
+    "rtl/kmb_join_fifo.sv",
+    "rtl/kmb_join_list.sv",
+    "rtl/kmb_join_match.sv",
+    "rtl/kmb_join_prefetch.sv",
+    "rtl/kmb_join_stream.sv",
+    "rtl/kmb_join_window.sv",
+    "rtl/kmb_sram_256x128.sv",
+    "rtl/kmb_clock_gate.sv",
+    "rtl/kmb_revb_tie.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kmb_tb",
+    "files": [
+      "rtl/kmb_bcast.sv",
+      "rtl/kmb_bcast_stage.sv",
+      "rtl/kmb_egress.sv",
+      "rtl/kmb_egress_slice.sv",
+      "rtl/kmb_front.sv",
+      "rtl/kmb_ingest.sv",
+      "rtl/kmb_merge.sv",
+      "rtl/kmb_merge_fifo.sv",
+      "rtl/kmb_merge_node.sv",
+      "rtl/kmb_merge_reader.sv",
+      "rtl/kmb_regs.sv",
+      "rtl/kmb_reset_sync.sv",
+      "rtl/kmb_run_bank.sv",
+      "rtl/kmb_run_sort.sv",
+      "rtl/kmb_status.sv",
+      "rtl/kmb_sync.sv",
+      "rtl/kmb_top.sv",
+      "model/kmb_model_pkg.sv",
+      "tb/kmb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_join0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=toggle",
+      "+test=short",
+      "+test=edges",
+      "+test=sparse",
+      "+test=repeat",
+      "+test=slab",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kmb_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kmb_join_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,493 @@
+Frostline-KMB plan
+==================
+
+Frostline-KMB builds the kernel map of one lidar tile chunk for 3x3x3 submanifold convolution. Coordinates arrive four to a beat on a 128-bit AXI4-Stream, are sorted at the top level, broadcast to four identical join partitions, and leave as index pairs, eight to a beat, on a 256-bit AXI4-Stream. The block is built in ASAP7 at 1.1 GHz in two levels, the top level ``kmb_top`` and four placed copies of the hardened partition ``kmb_join``. What you see at the ports and registers is specified in the Frostline-KMB interface, and you need it beside this plan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and instances
+     - Contents
+     - Planned size
+   * - Top
+     - ``kmb_top``
+     - Front end, egress, register file, reset synchronizer and crossings, six run SRAMs
+     - About 35,000 instances
+   * - Partition
+     - ``kmb_join``, as ``u_join0`` to ``u_join3``
+     - Join of three or four offset pairs, six list SRAMs, two FIFO SRAMs
+     - About 55,000 instances each
+
+The block holds 38 SRAMs (``fakeram_256x128``, 256 words of 128 bits), each behind the wrapper ``kmb_sram_256x128``. The SRAM has a typical-only timing view, so every timing figure through an SRAM is an estimate.
+
+Top-level units, all in the core clock domain except the register file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``kmb_front``
+     - Groups the front end: ``kmb_ingest``, ``kmb_run_sort``, the two ``kmb_run_bank`` instances, ``kmb_merge`` and ``kmb_bcast``.
+   * - ``kmb_ingest``
+     - Unpacks four coordinates a beat, forms keys and arrival indices, counts the chunk and drops voxels past the 3,072nd.
+   * - ``kmb_run_sort``
+     - Pipelined 16-entry sorting network that writes sorted runs of 16 into bank A.
+   * - ``kmb_run_bank``
+     - Banks A and B, three SRAMs each, 768 words of four entries with words interleaved over the three macros.
+   * - ``kmb_merge``
+     - 4-way merge, four entries a cycle, alternating between the banks.
+   * - ``kmb_bcast``
+     - Packs twelve entries into a 384-bit row and drives it with the chunk length to register stages beside each partition.
+   * - ``kmb_egress``
+     - Register slices beside the partitions, the arbiter, and the full-rate output slice at the east pins (``kmb_egress_slice``).
+   * - ``kmb_status``
+     - Core-side busy and halted levels, and the chunk completion handshake.
+   * - ``kmb_regs``
+     - AHB-Lite register file in the fabric clock domain, with no wait states.
+   * - ``kmb_reset_sync``, ``kmb_sync``
+     - Core reset synchronizer and two-stage synchronizers for every crossing.
+   * - ``kmb_clock_gate``
+     - Clock gate wrapper, with its domain's reset ORed into the enable.
+
+Partition units, all in the core clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``kmb_join_list``
+     - Writes each broadcast row into both list copies (three SRAMs each, 256 rows of twelve entries).
+   * - ``kmb_join_ctrl``
+     - Picks the partition's offsets from ``part_index`` and runs them in turn.
+   * - ``kmb_join_stream``
+     - Reads the stream copy and adds the offset to each key, marking entries that leave the tile.
+   * - ``kmb_join_window``
+     - The W-entry stream and list windows and their one-cycle advance.
+   * - ``kmb_join_match``
+     - The W x W equality array on the registered windows.
+   * - ``kmb_join_compact``
+     - Packs up to 2W pairs a cycle into 8-pair beats.
+   * - ``kmb_join_fifo``
+     - Output stage, the two FIFO SRAMs for the excess, and the end record.
+
+W is the sizing parameter ``JOIN_LANES``, planned at 12 and kept within 10 to 12 (see `Sizing parameter`_).
+
+Data flow
+---------
+
+Front end
+~~~~~~~~~
+
+Each coordinate becomes a 32-bit entry, a 20-bit key and a 12-bit arrival index (Frostline-KMB interface, section Keys and offsets). Every 20-bit key is a real coordinate, so no key value can mark an empty place. The chunk length therefore travels with the data, and every register stage that holds entries (sorting network, merge, broadcast, prefetch and windows) carries a valid bit per entry and orders by {not valid, key}. SRAM words hold entries only, and no read goes past the chunk length, so entries left from an earlier chunk are never used.
+
+``kmb_ingest`` writes runs of 16 through ``kmb_run_sort`` into bank A. ``kmb_merge`` then makes four passes, taking the runs from 16 to 64, 256, 1,024 and finally 3,072 entries. The first three passes alternate between the banks. The last pass reads bank B and streams into ``kmb_bcast`` instead of a bank, which leaves bank A free for the next chunk's ingest.
+
+``kmb_bcast`` sends a chunk as ``max(1, ceil(n/12))`` rows to all four partitions at once, with the chunk length on every row. It starts a chunk only after every partition has pulsed ``stat_join_done`` for the previous one. The rows pass through register stages placed beside each partition, so every partition input comes from a flop a short wire away.
+
+Partition
+~~~~~~~~~
+
+``kmb_join_list`` writes each row into both list copies. The stream copy feeds ``kmb_join_stream`` and the list copy feeds the list window, so each copy is read once a cycle. The partition's offsets follow from ``part_index`` (Frostline-KMB interface, section Pairs), four offset pairs in partition 0 and three in each of the others.
+
+For each offset, ``kmb_join_window`` walks the two windows as the Frostline-KMB interface, section The join, defines. The shifted keys carry enough extra bits to keep their order, and an entry whose shifted coordinate leaves the tile is marked so that it never matches. The stream therefore stays sorted. Each offset ends at the last valid entry.
+
+``kmb_join_match`` compares every stream lane with every list lane on the registered windows. Its result is masked by the valid bits and by a register that is set only in a cycle in which the windows were loaded, so a window held by a stall is never matched twice. Each match gives the pair for the offset and the pair for its negation.
+
+``kmb_join_compact`` packs the pairs into 8-pair beats. ``kmb_join_fifo`` has an output stage of three beats that compaction fills directly whenever it has room. Only the excess goes to the two FIFO SRAMs, which side by side hold one 256-bit beat an address, so they take one read or one write a cycle. Writes go first while the join runs, and the SRAM beats are read back when the output stage has room, including during the next broadcast. A beat may pass SRAM beats of its own chunk, because pair order within a chunk is free. The end record never does. It leaves after every other beat of its chunk, and no beat of the next chunk leaves before it (Frostline-KMB interface, section Partition ports).
+
+Egress
+~~~~~~
+
+``kmb_egress`` registers each partition's pair port in a slice beside that partition. The arbiter takes a beat from the partition with the most beats waiting, using ``stat_backlog`` registered and ranked one cycle later. Chunks leave in order. A partition whose end record has been taken is held back until all four have ended. End records without pairs are dropped, except the last of the chunk, which carries ``tlast`` with its pairs or with ``tkeep`` all low. The output slice drives ``egress_t*`` from flops at the east pins.
+
+The advance loop
+----------------
+
+The window advance takes one cycle, as the join bound requires. The loop runs from the window registers through the lane compares against the other window's maximum, the decode of the compare counts into a shift select, the select fan-out to every window bit, and the shift and refill multiplexers back to the window registers. At W = 12 the select reaches 828 window bits, because a stream entry carries a valid bit, an edge flag and a shifted key of 22 bits (biased by 2^20 so that every offset keeps it positive and in order) besides its index, and a list entry carries a valid bit. The planned depth at the slow corner is about 600 ps of the 909 ps period. The RTL keeps to these rules:
+
+- The compares and the decode are replicated so that no select net drives more than about 64 loads.
+- The decode gives the stream window's last-lane compare priority. The full-advance select is that compare, and every other select is gated by its complement, so exactly one select is active even when a repeated coordinate breaks the thermometer code.
+- Stall conditions (compaction almost full, prefetch empty) come from registers, never from the same cycle's compare.
+- The match array, compaction and the FIFO write are pipelined after the window registers, outside the loop.
+
+Cycle budget
+------------
+
+A full chunk is 3,072 voxels. The specification's goal is one chunk every 4,096 cycles at ten neighbours per voxel.
+
+Front-end period
+~~~~~~~~~~~~~~~~
+
+At four coordinates a beat, ingest takes 3,072 / 4 = 768 cycles. Each merge pass moves 3,072 entries at four a cycle, also 768 cycles, and the fourth pass is the broadcast. Because the next chunk's ingest into bank A overlaps the fourth pass, the top sorts one chunk every 4 x 768 = 3,072 cycles.
+
+Partition period
+~~~~~~~~~~~~~~~~
+
+A partition receives the chunk in the 768 cycles of the broadcast. Its join then needs at most 2n/W steps an offset (Frostline-KMB interface, section The join), which is 6,144/W cycles for a full chunk. Partition 0 has four offsets and takes at most 24,576/W cycles, the others 18,432/W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Join, partition 0
+     - Join, partitions 1 to 3
+     - Broadcast and join, partition 0
+     - Front end and partitions, period before stalls
+   * - 12
+     - 2,048
+     - 1,536
+     - 2,816
+     - 3,072
+   * - 11
+     - 2,235
+     - 1,676
+     - 3,003
+     - 3,072
+   * - 10
+     - 2,458
+     - 1,844
+     - 3,226
+     - 3,226
+
+The last column is 768 + max(2,304, 24,576/W). After a broadcast the top runs its first three passes (2,304 cycles) while the partitions join, and the next broadcast waits for both. Above W = 12 the bound stops improving, because a list copy delivers one row of twelve entries a cycle, so a wider window cannot retire more than twelve list entries a cycle. Below W = 10 the partition's broadcast and join rise toward the egress time below (768 + 3,072 = 3,840 at W = 8) and leave no room for the stalls that egress imposes, so the period approaches 4,096.
+
+Egress period
+~~~~~~~~~~~~~
+
+At ten neighbours per voxel a chunk gives 30,720 pairs, which is 3,840 full beats, one a cycle. Egress therefore sets the period. The partitions run ahead and stall on full FIFOs, and each partition holds at most 256 beats in its SRAMs and three in its output stage, 259 in all. When the last join ends, the four partitions together still hold a backlog, and egress drains it during the next 768-cycle broadcast. With neighbours spread evenly, the period is 3,840 beats plus the partial last beats of each partition and a few cycles at the chunk boundary, about 3,850 cycles. The margin is (4,096 - 3,850) / 4,096, or 6%. At W = 10 the join of partition 0 (2,458 cycles) outlasts the top's first three passes, so the next broadcast starts later and egress can run dry near the end of a chunk. The period then rises a little, which is why 10 is the lower end of the range.
+
+Walls
+~~~~~
+
+Neighbours need not spread evenly over the offsets. A wall of constant x (x = 50, y from 0 to 63, z from 0 to 47, 3,072 voxels) has only in-plane neighbours. Its 64 x 47 + 63 x 48 + 2 x 63 x 47 = 11,954 neighbour relations give 23,908 pairs, or 2,989 beats, and all of them fall in partition 0, which holds the four offsets with dx = 0. The output stage lets that one partition send a beat every cycle, because beats that compaction places directly in the output stage never touch the SRAMs. A wall of constant y of the same size (y = 50, x from 0 to 63, z from 0 to 47) splits its pairs between partition 0 (the z neighbours, 752 beats) and partition 2 (the offsets (1,0,dz), 2,237 beats).
+
+A wall fills partition 0's FIFO, so the join ends with about 259 beats still waiting. They leave in the first 259 cycles of the next broadcast, and egress then has nothing to send for the remaining 509 cycles. Walls back to back come every 768 + 2,989 - 259 = 3,498 cycles. An evenly spread chunk after a wall takes 509 + 3,840 = 4,349 cycles from the wall's ``tlast`` to its own. The wall itself, after an evenly spread chunk, takes only about 3,000 cycles, because its 2,989 beats start as soon as the previous backlog has drained. Alternating chunks therefore average about 3,700 cycles.
+
+Measuring the period
+~~~~~~~~~~~~~~~~~~~~
+
+The sustained workload run of the testbench feeds full chunks at ten neighbours per voxel spread evenly, full walls of constant x and of constant y, and alternations of these shapes, with ``egress_tready`` held high. It reports ``FIGURE chunk_cycles N``, where N is the largest average interval between successive chunk ``tlast`` beats over a stretch of one shape or of alternating shapes. A single interval can exceed 4,096 after a wall, as shown above, so the longest single interval is printed for information only. The specification's goal holds ``chunk_cycles`` to at most 4,096.
+
+Sizing parameter
+----------------
+
+``JOIN_LANES`` (W) sets the window width, the W x W match array (144 comparators at 12, 100 at 10), the 2W pairs a cycle that compaction takes, and the number of decode replicas. It is the only parameter that changes the size of the design. The requirements accept 8 to 14. This plan keeps W within 10 to 12, because above 12 the twelve-entry row caps the join and below 10 the partition's broadcast and join come too close to the egress time (see `Cycle budget`_). W is set once, in ``kmb_pkg``, and every level follows it. W is chosen from the first synthesis of the partition at 12. Cell counts are estimates, so a partition that comes out larger is taken to W = 11 or 10 rather than cut in function. Only if a partition at W = 10 is still more than sign-off can handle at one level (about 110,000 cells) may W go lower, and the period is then derived again for that value and its miss listed.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - Ingest, sort, merge, broadcast, partitions, egress, ``kmb_status``
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - ``kmb_regs``, ``irq`` and the fabric side of every crossing
+
+Setup is timed at SS, 0.63 V, 100 C with 5% on-chip variation, and hold at both the slow and the fast corner. The uncertainty is 27 ps for setup and 8 ps for hold on both clocks. The SRAM has only a typical view, so its cell delays are derated by 10% instead of 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - As above
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - Both clock ports at 10 ns (100 MHz)
+     - ``scan_en`` and ``test_mode`` high, both reset ports high
+
+Crossings
+~~~~~~~~~
+
+Every crossing goes through ``kmb_sync`` or ``kmb_reset_sync``, and no other path joins the two domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``CTRL.halt``
+     - Fabric to core
+     - Level, two-stage synchronizer
+   * - ``STATUS.busy``, ``STATUS.halted``
+     - Core to fabric
+     - Levels from core flops, two-stage synchronizer
+   * - Chunk completion
+     - Core to fabric
+     - Four-phase request and acknowledge, both through two-stage synchronizers, with a count of completions still to send in ``kmb_status``
+   * - ``core_rst_n``
+     - Asynchronous to core
+     - ``kmb_reset_sync``
+
+The acknowledge synchronizer in the core resets to 1, so after a core reset alone no new request starts until the fabric side is seen idle. Revision B adds one more four-phase crossing for the overflow event (see `Revision B`_).
+
+Resets
+------
+
+Registers that need a reset have a synchronous one, because ASAP7's scan flops have no asynchronous reset.
+
+The core domain takes its reset from ``kmb_reset_sync``. Its first two flops are non-scan flops with an asynchronous clear, so the reset asserts at once and releases on a clock edge. Two ordinary flops follow them, and every core reset, the reset term of every clock-gate enable, and the gating of ``ingest_tready`` and ``egress_tvalid`` come from the last of these. Resets, gate enables and port handshakes therefore change only just after a clock edge, never in mid-cycle. The core logic enters reset at the second rising edge after ``core_rst_n`` falls and leaves it at the fourth rising edge after ``core_rst_n`` rises (Frostline-KMB interface, section Core reset). In ``test_mode`` the synchronizer is bypassed, so the reset port drives the synchronous resets directly. The two clearing flops stay out of the scan chains.
+
+The fabric domain uses ``fabric_rst_n`` directly as its synchronous reset. AHB-Lite asserts and releases it on a clock edge, and a synchronizer would lose a transfer in the first cycle after the reset (Frostline-KMB interface, section Fabric reset).
+
+A core reset alone drops every chunk in flight and keeps the register file. A fabric reset alone clears the register file and ``irq`` while the core finishes its chunks. The Frostline-KMB interface, section Clocks and resets, gives what each reset does at the ports and registers.
+
+Clock gating
+------------
+
+Register banks with a load enable are clocked through ``kmb_clock_gate``, which wraps the kit's integrated clock gate. The wrapper ORs the inverted reset of its domain into the enable, so registers behind a closed gate still receive an edge, and with it their synchronous reset, while the domain is in reset. The gate's test input is ``scan_en``, so every gate is open in shift. The FIFO pointers, the merge FIFOs and the ``CHUNKS`` counter are examples of gated banks.
+
+The register slices of ``kmb_egress`` are the exception: their registers take the load enable on the data path. Their enables arrive late in the cycle (``egress_tready`` 291 ps after the mean clock, the arbiter's pop after the grant logic), while a gate is clocked ahead of its flops and needs its enable earlier still, and the gated branches left the egress registers up to 200 ps after the rest of the tree. Each slice keeps a copy of its occupancy flops per 32 bits, so that each enable drives a small tree. Under load these registers take a new beat in nearly every cycle, so the gates would save little.
+
+Scan
+----
+
+Each level has 16 chains at its ports, stitched by location after the first global placement. No chain mixes the clock domains, and no chain ends on a synchronizer's first stage.
+
+At the top, chain 15 holds the fabric-domain flops alone. Chains 0 to 13 run from ``scan_in`` through the same chain of ``u_join0`` to ``u_join3`` in turn and then through a share of the top's core flops to ``scan_out``. Chain 14 runs through chains 14 and 15 of each partition in turn, because the top's chain 15 belongs to the fabric domain. To keep the top's chains even, a partition makes its chains 14 and 15 half as long as its other chains.
+
+In shift, ``test_mode`` bypasses the core reset synchronizer and ``scan_en`` opens every clock gate, so every scan flop is clocked and its reset is controlled from the reset port. Spare flops are outside the chains in revision A. The project's scan shift simulation passes a pattern through every chain of each level.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, twice as tall as wide, so that the west and east edges, which carry all the data pins, are the long ones. The four partitions are stacked in one column between the front-end column on the west and the egress column on the east, so every partition touches both. The horizontal channels between partitions are at most 10 um wide and carry only routing.
+
+::
+
+    west edge                                        east edge
+    +----------------+-------------------------+--------+
+    | front end      | u_join0                 | egress |
+    | ingest, sort,  +-------------------------+ slices,|
+    | merge, regs,   | u_join1                 | arbiter|
+    | bcast stages,  +-------------------------+ and    |
+    | 6 run SRAMs    | u_join2                 | output |
+    |                +-------------------------+ slice  |
+    |                | u_join3                 |        |
+    +----------------+-------------------------+--------+
+
+All four partitions are placed in the same orientation, because each needs its broadcast pins on the west and its pair pins on the east. Macros are placed by script from the data flow, not by a macro placer.
+
+Strips 40 um tall above and below the partition stack widen both columns. They hold no partition and carry the wires that cross between the columns. The egress is one block in the middle of the egress column, spanning the pair pins of ``u_join1`` and ``u_join2``: the four input slices, the arbiter and the output multiplexer sit together, so that the arbiter's grant reaches all 256 bits of the multiplexer within one block, and only the pair beats of ``u_join0`` and ``u_join3`` run along the column. The output slice sits at the east edge of that block beside the egress pins, so that ``egress_tready`` reaches the output registers over a short tree.
+
+Macros
+~~~~~~
+
+``fakeram_256x128`` is 16.72 x 84 um (1,404.5 um2). It blocks M1 to M4, has all its signal pins on one long edge on M4, and takes its supply on M4 stripes across its width. Its pin edge faces the logic that it serves, so a macro west of its logic is mirrored about the vertical axis. The SRAM model asks for about 50 ps of hold on every input at every corner, so the rows beside each pin edge are left clear for hold buffers.
+
+In a partition the eight macros stand in one row (84 um of its 125 um height). The six list SRAMs lie toward the west (broadcast) side and the two FIFO SRAMs toward the east (egress) side, with their pins facing the join logic between them. At the top, the six run SRAMs stand in two columns of three in the front-end column, bank A west of bank B, both with their pins facing east toward the merge logic. Each column is 3 x 84 = 252 um tall and centred on the die, so no SRAM lies more than one and a half SRAM heights from the merge logic. Bank A's pins open into a 5 um channel beside bank B, and its wires cross bank B above M4. (A single stack of six, 504 um tall, left a merge FIFO 300 um from bank A's northern macro.)
+
+Pins
+~~~~
+
+Pins of both levels are on M4 and M6, the horizontal layers, which suits pins on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - Pins
+     - Count
+   * - Top, west
+     - ``ingest_t*``, ``ahb_h*``, ``irq``, clocks, resets, scan
+     - 147 + 86 + 1 + 4 + 34 = 272
+   * - Top, east
+     - ``egress_t*``, grouped around ``egress_tready``
+     - 291
+   * - Partition, west
+     - ``bcast_*``, ``stat_join_done``, clock, reset, ``part_index``, scan
+     - 398 + 1 + 1 + 1 + 2 + 34 = 437
+   * - Partition, east
+     - ``pair_*``, ``stat_backlog``
+     - 258 + 10 = 268
+
+The partition's west edge is the densest, 437 pins on 125 um over two layers, about one pin every 0.57 um on each layer.
+
+Sizes
+~~~~~
+
+The first estimate is a die of about 265 x 530 um, partitions of about 186 x 125 um, a front-end column about 60 um wide and an egress column about 19 um wide. The width is 60 + 186 + 19 = 265 um, and the height is 4 x 125 + 3 x 10 = 530 um, twice the width. Utilization in this project is standard-cell area over the core area less the macro footprints. Partitions start at 58%. A partition of 186 x 125 um is 23,250 um2, of which its eight macros take 11,236 um2. The remaining 12,014 um2 at 58% hold about 6,970 um2 of standard cells, or 0.127 um2 for each of the 55,000 planned instances.
+
+The sizes are set from the first synthesis of each level, at the chosen W, with scan flops and spare cells counted:
+
+1. The partition area is the macro footprint plus the synthesized standard-cell area divided by 0.58.
+2. The front-end column width follows from the top's front-end cells and the stack of run SRAMs, and the egress column width from the egress cells and the east pin group.
+3. With 10 um channels and the 2:1 outline, the die height is 4h + 30 and its width is the two columns plus the partition width w, so w = 2h + 15 - (front-end width) - (egress width). Together with w x h equal to the partition area, this fixes w and h.
+4. The result must still hold one row of eight macros in a partition and one stack of six run SRAMs in the front-end column (a die height of at least 504 um). If it does not, the run SRAMs go into two stacks of three and the front-end column widens.
+
+The outline is then fixed at RTL freeze and joins the specification's limits.
+
+The first synthesis at W = 12 gave these sizes (records in ``runs/``, "First synthesis and the sizing parameter"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - First synthesis and floorplan
+   * - Partition cells
+     - 55,000
+     - 53,170 synthesized (commit f20f806)
+   * - Partition standard-cell area
+     - 6,970 um2
+     - 8,084 um2 synthesized, 8,609 um2 with scan flops
+   * - Partition outline at 58%
+     - 186 x 125 um
+     - 193.968 x 133.380 um (die)
+   * - Top cells
+     - 35,000
+     - 48,907 synthesized (commit 31a1421)
+   * - Front-end and egress columns
+     - 60 and 19 um
+     - 61.45 and 19.0 um
+   * - Die
+     - 265 x 530 um
+     - 276.615 x 553.230 um, channels 5.05 um
+
+The partition's count lies within 4% of its estimate at W = 12, which is the value within 10 to 12 that comes nearest it, so W stays at 12. The top is 40% over its estimate, mostly in the front end's sorting network, merge buffers and broadcast stages, and its planned size is corrected to about 49,000 cells. The function is unchanged.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit 08ece9a on. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline below is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derived from
+   * - Partition
+     - 195.75 x 134.46 um (die)
+     - synthesized standard-cell area with scan flops at 58%, plus the eight macros, in the slot's shape of 186 : 125
+   * - Channels
+     - 8.004 um
+     - the stack pitch rounded up to the 0.192 um grid of the M4 and M6 tracks, so that the partitions' pins stay on the top's tracks
+   * - Partition stack
+     - 561.8 um
+     - 4 x 134.46 + 3 x 8.0
+   * - Strips above and below the stack
+     - 40 um each
+     - the width that the columns need (below)
+   * - Die
+     - 323.19 x 646.38 um
+     - the stack, the strips and 2.16 um margins give the height, and the width is half of it
+   * - Front-end column
+     - 75.3 um
+     - 6 um west strip, two SRAM columns of 16.72 um with a 5 um channel, 30.9 um for the merge logic and the broadcast stages
+   * - Egress column
+     - 50 um
+     - the egress block and its pair and egress pins
+
+The columns' widths come from routing, not from cell area: the top's cells fill 13% of the area that the partitions and SRAMs leave. With the columns at 62 and 19 um (die 280.4 x 560.8 um) the detailed route did not converge (53,536 markers). With the egress column at 28 to 44 um the egress block left 2,192 to 12,269 crowded grid edges after global route; at 50 um, with the die 313.2 um wide, none. At that width the router still stalled near 800 markers in the 20.9 um beside bank B's pins, where the merge logic meets the broadcast stages, and 40 um strips, which widen the front-end column by 10 um, brought it under 110 (runs/top-floorplan.rst).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the level's own registers. The port registers must therefore sit within the tolerance of sign-off's clock check of that mean, so that a common insertion delay cancels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - Outside the block, in and out
+     - Left inside, after 27 ps uncertainty
+   * - ``ingest_t*``
+     - ``core_clk``
+     - 40%, 364 ps
+     - 518 ps
+   * - ``ahb_h*``, ``irq``
+     - ``fabric_clk``
+     - 50%, 1,250 ps
+     - 1,223 ps
+   * - ``egress_t*``
+     - ``core_clk``
+     - 591 ps
+     - 291 ps
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - Shift clock
+     - 50% of 10 ns
+     - 4,973 ps
+
+Every top port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load, and has a buffer of its own at the pin.
+
+The egress ready path
+~~~~~~~~~~~~~~~~~~~~~
+
+``egress_tdata``, ``egress_tkeep``, ``egress_tlast`` and ``egress_tvalid`` come from the output slice's flops at the pins, and leave the block within 909 - 591 - 27 = 291 ps of the clock. ``egress_tready`` is not registered first, because a slice that registers the ready at the pin either takes a beat twice or runs at half rate. Instead it must steer the output slice within the same 291 ps.
+
+The output slice holds about 290 flops. Its main register is clocked through a gate whose enable is ``egress_tready`` or not ``tvalid`` (no beat held, or the held beat taken), ANDed with a beat waiting in the skid register or at the slice input. The ready pin therefore drives only that enable and the next-state logic of three state flops (``tvalid``, the skid register's valid and the upstream ready), a handful of loads instead of 290 flop enables. The egress pins are grouped around ``egress_tready`` on the east edge, and the gate and the state flops sit beside it.
+
+Note that the gate's enable is checked at the gate's clock pin, which sees the clock earlier than the 290 flops by the delay of the gated sub-tree, while the budget counts from the flops. The port buffer, the enable logic, the gate's setup and that sub-tree delay all fit within the 291 ps, so the sub-tree behind the output gate must be kept short. The routed top's timing at the slow corner is the check.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets follow from the top floorplan and are not part of the specification's limits. Every partition input comes from a top register stage placed beside the partition, and every output goes into a register slice beside it. Each side of the boundary therefore gets about 200 ps outside the partition (22% of the period), for the top flop's clock-to-output and the short wire, or for the wire and the top flop's setup. That leaves 909 - 200 - 27 = 682 ps inside the partition for each port path. The same 200 ps apply to the scan and control ports. Hold at these ports is repaired at the top's registers, so the partition takes an early delay of 0.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the west edge. The top builds a trunk down the front-end column to each partition's clock pin on its west edge, and balances the partitions' insertion delay, read from their timing views, against its own port, broadcast and egress registers. The egress column takes its clock from the same trunk, carried across in a channel. SRAM clock pins join the register tree rather than a separate macro tree. ``fabric_clk`` also enters on the west and has a small tree for ``kmb_regs`` and the fabric-side synchronizers near the west pins. Flat timing across the hierarchy, with both levels' netlists and parasitics, is one of the project's own scripts.
+
+Power
+-----
+
+Each partition's grid runs up to M6, with its supply pins on M6 straps. The top adds M7 straps that feed the partitions from above and the top's own logic. Each SRAM takes its supply from its M4 stripes through straps above it.
+
+The specification allows a static IR drop of 2% per rail. A cell in a partition sees the drop across the top's grid down to the partition's supply pins plus the drop across the partition's own grid, so the two add, and the limit is split 1% to the partition and 1% to the top. Each level is checked against its 1% at the workload's power.
+
+Each SRAM counts 6 mW, so the macros draw 8 x 6 = 48 mW in each partition, 6 x 6 = 36 mW at the top and 38 x 6 = 228 mW in the block. Over a partition's 23,250 um2 the macros alone are about 2 W/mm2, so the straps over the macro row carry most of a partition's current.
+
+Spare cells
+-----------
+
+Each level holds spare cells making up 2 to 3% of its standard-cell area, in clusters on a grid dense enough that no instance is more than 50 um from a cluster. On a square grid of pitch p the farthest point from a cluster is p/sqrt(2) away, so the pitch is at most about 70 um. A partition of 186 x 125 um then needs a grid of 3 x 2 clusters, and each 530 um column at the top needs eight clusters along its length. A cluster that would fall on a macro moves to the nearest free rows, and the 50 um rule is checked on the placed design. At the first estimate, 2 to 3% of a partition's 6,970 um2 is 140 to 210 um2, or about 23 to 35 um2 for each of six clusters. The cluster contents are scaled from the synthesized area of each level.
+
+A cluster holds scan flops, NAND2, NOR2, AOI21 and OAI21 gates, inverters, buffers, XOR2 gates, and tie-high and tie-low cells. Every spare input is tied, spare flops have their clock pins tied off in revision A, and every spare cell is dont_touch so that no optimization removes or resizes it. The clusters near ``kmb_regs`` and ``kmb_ingest`` hold at least eight flops between them, at least four in each, for revision B's overflow crossing. They are placed beside flops on ungated leaf clock nets of their domain (fabric near ``kmb_regs``, core near ``kmb_ingest``). Each partition also has a cluster with a tie-high cell beside the window decode's tie-low cell.
+
+Revision B
+----------
+
+Revision B is a metal-only respin of revision A with two changes, each of at most 30 gates drawn from spare cells already placed. Revision A provides for both from the start.
+
+Equal maxima
+~~~~~~~~~~~~
+
+In revision B, when both window maxima are equal, both windows advance (Frostline-KMB interface, section The join). The change is in ``kmb_join``, on the advance loop. Every replica of the stream window's last-lane compare is built in revision A as ``less | (equal & enable)``, with ``equal`` taken from the live window registers in the same cycle as ``less``. ``enable`` comes from a dont_touch tie-low cell behind the wrapper ``kmb_revb_tie``. Revision B moves the ``enable`` net to a spare tie-high cell in metal, so it adds no gate delay and uses one spare cell. The decode's priority for the last-lane compare keeps exactly one select active in both revisions.
+
+Revision A's timing must cover the ``equal`` path as if ``enable`` were high. The flow's repair and the sign-off timing therefore run a second pass at every corner with the tie's output set to 1 by case analysis. That pass must find timing paths through the ``equal`` input of every replica. If it finds none, synthesis has removed the term, and the pass fails.
+
+Overflow status
+~~~~~~~~~~~~~~~
+
+In revision B, a chunk of more than 3,072 voxels sets a sticky bit, ``STATUS.overflow``, which is ORed into ``irq`` (Frostline-KMB interface, section Registers). Revision A already has:
+
+- the overflow condition, as a kept net in ``kmb_ingest``,
+- ``STATUS`` bit 3, reserved and reading 0,
+- kept flops for the ``STATUS`` read select and write strobe, because ``STATUS`` already has write-one-to-clear bits.
+
+Revision B crosses the event with a four-phase request and acknowledge, not a toggle, so a reset of either domain alone creates no event and an overflow of one cycle is never missed. The core request flop is set by the overflow and cleared by the synchronized acknowledge. The fabric side sets the sticky bit on the synchronized request, raises the acknowledge, and clears the sticky bit on a write of one. That is about seven flops (three in the core, four in the fabric domain) and ten to fifteen gates.
+
+A spare flop used by revision B takes its clock from an existing ungated leaf net of its domain. A leaf behind a clock gate can stop while the request is high, which leaves the request stuck and ``irq`` asserted. The flop also joins an existing scan chain of its domain next to it, with its scan enable moved to the ``scan_en`` net.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+No cell is added, moved, resized or swapped, and the placement, the clock tree and the power grid stay as in revision A. Each change is a script on revision A's routed database, proved equivalent to the changed RTL, and signed off again with the same limits and a frozen table. The layer-by-layer comparison of the two GDS files must show changes on metal and via layers only.

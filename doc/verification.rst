@@ -1,0 +1,213 @@
+Frostline-KMB verification
+==========================
+
+Frostline-KMB is verified by one self-checking testbench, ``tb/kmb_tb.sv``, that drives ``kmb_top`` at its ports and judges every egress beat against the reference model (``model/kmb_model_pkg.sv``). The hardened partition ``kmb_join`` has no bench of its own at sign-off. It is tested in place, at ``dut.u_join0`` and its three copies, by the same bench. Sign-off builds the bench in Verilator and runs it on the RTL, on the netlists, with coverage and with mutants.
+
+The testbench
+-------------
+
+The source side queues chunks of voxels and sends them as ingest beats. Each chunk carries its expected pairs, which the reference model computes from the same lanes with the join walk of the Frostline-KMB interface (section The join), for the block's ``JOIN_LANES`` and revision. The consumer side takes egress beats, collects each chunk's pairs until its ``tlast`` beat, sorts them and compares them with the expected set. Pair order within a chunk is free, so only the set is compared.
+
+Every run makes these checks in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Fails when
+   * - Pair set
+     - A chunk misses a pair, holds an extra one or repeats one.
+   * - Beat format
+     - A slot has a partial ``tkeep`` nibble, bits 31:29 set, offset code 13 or above 26, a pair after an empty slot, or an empty slot with data. A beat other than the last has no pair. A chunk with no pairs takes more than one beat.
+   * - Chunk order
+     - A beat arrives while no chunk is outstanding, or a chunk never completes.
+   * - Egress hold
+     - ``egress_tvalid`` falls, or the beat changes, before the consumer takes it (outside a core reset).
+   * - Reset behaviour
+     - ``ingest_tready`` or ``egress_tvalid`` is unknown after reset or high while the core is in reset, or an ingest beat is accepted then.
+   * - AHB-Lite
+     - ``ahb_hreadyout`` is low, ``ahb_hresp`` is not OKAY, ``irq`` is unknown or high in fabric reset, or a register reads other than the register map gives.
+   * - Watchdog
+     - The run passes 400,000 core cycles, or 12,000 cycles go by with chunks outstanding and no ingest or egress progress.
+
+Runs
+----
+
+Sign-off runs the bench once for each entry of the bench's plusargs in ``design.json`` and ``designs/kmb_join.json`` (the same eleven runs at both levels). A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - ``+test``
+     - Stimulus and run-specific checks
+     - Design review
+   * - ``workload``
+     - Four evenly spread full chunks, two walls of constant x, two of constant y, and three alternating chunks, with ``egress_tready`` high. Prints ``FIGURE chunk_cycles N`` and fails when N is over the goal of 4,096 cycles.
+     - R1, R2
+   * - ``random``
+     - Twelve random boxes with random lane qualifiers, gaps, empty last beats and ``egress_tready`` high 30 to 100% of cycles.
+     - R5
+   * - ``toggle``
+     - ``egress_tready`` toggling every cycle in both phases.
+     - R5, R6
+   * - ``short``
+     - A full chunk, then chunks of 3,071, 1, 5 and 13 voxels right behind it, one with a voxel at (127,127,63).
+     - R3
+   * - ``edges``
+     - Voxels at the tile's corners and edge midpoints with their neighbours, and runs of eleven voxels just inside the far x and y faces. In the face runs the first stream window ends past the tile while the list window is still full.
+     - R3
+   * - ``sparse``
+     - A chunk with no neighbours, empty chunks, chunks whose pairs fall in one partition, chunks that end on a beat with no lanes, and a backlog check. For the check, egress is stalled behind 201 beats of partition 3 and 151 of partition 0, and at least 36 of the 40 beats after the first four must come from partition 3, which has the most beats waiting (Frostline-KMB plan, section Egress).
+     - R1, R4
+   * - ``repeat``
+     - Repeated coordinates, and an overlong chunk of 3,200 voxels. Checks ``STATUS.overflow`` for the revision.
+     - R10
+   * - ``slab``
+     - Eight slabs at alternating x, in order and shuffled.
+     - R2
+   * - ``core_reset``
+     - A core reset in mid-traffic, register reads in and after it, the first ingest beat after it, and a second reset through ``test_mode``.
+     - R8
+   * - ``fabric_reset``
+     - Two fabric resets in mid-traffic, with reads and writes in the first fabric cycle after each, and ``CHUNKS`` and ``irq`` after them.
+     - R8
+   * - ``regs``
+     - Reset values, the address map, ignored writes (narrow, BUSY, IDLE, unselected, unready), read after write, busy, done, ``irq`` and halt.
+     - R8
+
+Running it
+----------
+
+You run the bench as sign-off judges it with ``make test``, which also checks the reference model. Coverage and mutants have targets of their own, one sign-off run per level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Command
+     - Runs
+     - Output folder
+   * - ``make coverage``
+     - ``signoff run signoff/LEVEL.toml --only coverage -j 4`` for ``kmb_top`` and ``kmb_join``
+     - ``build/coverage/LEVEL``
+   * - ``make mutants``
+     - ``signoff run signoff/LEVEL.toml --only mutants -j 4`` for both levels
+     - ``build/mutants/LEVEL``
+
+``CHECK_OUT`` moves the folders (``make coverage CHECK_OUT=build/mine``), and ``coverage-kmb_top``, ``mutants-kmb_join`` and so on run one level. A target fails when sign-off's verdict is FAIL.
+
+Coverage
+--------
+
+Sign-off counts every line and branch of the RTL that the runs reach, with each module's instances counted as one, and leaves out constant functions and code that parameters switch off. The bar is 90% of lines and 90% of branches. These figures come from the runs named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Lines
+     - Branches
+     - Run
+   * - ``kmb_top``
+     - 100% (1,089 of 1,089)
+     - 100% (377 of 377)
+     - ``make coverage``, on commit 2c2eeac
+   * - ``kmb_join``
+     - 100% (400 of 400)
+     - 100% (125 of 125)
+     - ``make coverage``, on commit 2c2eeac
+
+One branch is left out at both levels: the first arm of the write column's wrap in ``kmb_join_compact`` (``column_sum >= 2 * LANES``, lines 239 to 241), which cannot be reached. The column sum is the write column (at most ``LANES - 1``) plus the couples stored in the cycle. Without a chunk end that is at most ``LANES`` couples. With a chunk end it is the pad alone, at most four, because the end arrives one cycle after the last window has left the match array, with no hits beside it. The sum therefore stays below ``2 * LANES`` for every ``JOIN_LANES`` from 4 up. Both sign-off configurations exclude this branch under ``[[coverage.exclude]]`` with that reason. Before the exclusion, on commit 8a0edca, the top reached 99.72% of lines and 99.73% of branches, and the partition 99.26% and 99.21%.
+
+Note that a coverage build of Verilator 5.046 once miscompiled the testbench. It dropped the null test from ``sending == null && !ingest_hold && ingest_queue.size() > 0``, so the bench took a new chunk from its queue every cycle and ended each chunk after a few beats, and every run failed with thousands of pair differences. The C++ generated with coverage held 20 null tests, against 21 without it. The bench now marks the chunk in progress with a flag (``sending_active``) and holds no null test on a handle. Keep it that way when you extend it.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, at each level, and a mutant is caught when a run fails or hangs. The bars are 26 of 30 and 14 of 20. A mutant that sign-off proves to change no output is replaced and not counted. At the partition level the mutants sit in ``u_join0``, which the top bench drives in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Level
+     - All modules
+     - Control logic
+     - Run
+   * - ``kmb_top``
+     - 29 of 30 (2 more proved equivalent)
+     - 18 of 20 (1 more set aside)
+     - ``make mutants-kmb_top``, on commit 2c2eeac
+   * - ``kmb_join``
+     - 29 of 30 (1 more proved equivalent)
+     - 16 of 20
+     - ``make mutants-kmb_join``, on commit 8a0edca, whose partition RTL is unchanged at 2c2eeac
+
+Before the checks of commit 8a0edca, the top caught 28 of 30 and 16 of 20. Three of its six survivors are caught now. Mutant numbers are those of the run on commit 2c2eeac.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 13
+     - Bit 7 of partition 3's backlog count stuck at 0 (``kmb_join_fifo``, ``backlog_in``)
+     - ``sparse``: partition 3 sent none of the 40 beats after the first four, against at least 36
+   * - 102
+     - Partition 2's FIFO treats every beat as an end record when it picks the bypass (``kmb_join_fifo``, ``in_order``)
+     - ``workload``: ``chunk_cycles`` 5,139 against the goal of 4,096
+   * - 109
+     - One compare node stuck at 0 in the last stream decode replica of partition 1 (``kmb_join_pkg``, ``order_below``)
+     - ``edges``: the run inside the far x face lost 6 pairs
+
+Every other survivor passes all eleven runs, and each is explained below. At the top, the eleven logs with mutant 6 or 106 equal those without a mutant, and mutant 98 differs only as noted. Sign-off did not decide any of them. At the top its proof was killed (exit -9) before it tried them, and at the partition level the proofs were still open at their time limit. They are therefore listed as survivors, not as proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 52
+
+   * - Level
+     - Mutant
+     - Change
+     - Why no test can tell it apart
+   * - ``kmb_top``
+     - 6
+     - Partition 2 pulses ``stat_join_done`` for an empty chunk in the ``CLEAR`` state as well as in ``IDLE`` (``kmb_join_ctrl``, ``state == IDLE``)
+     - A chunk reaches a partition only after the partition has pulsed ``stat_join_done`` for the previous one, which leaves its control in ``IDLE``, so a chunk never arrives in ``CLEAR``.
+   * - ``kmb_top``
+     - 98
+     - The first block choice of merge leaf 0 compares the two heads wrongly when they agree from x bit 1 upward (``kmb_merge_node``, ``take_y_next``)
+     - The first block of a merge only loads the remainder and is never pushed on its own, so either choice gives the same sorted output. The choice can only delay the first step until the chosen reader holds two blocks. The pairs were the same in every run, and chunk ends moved by up to 4 cycles in ``random`` and ``core_reset``. The specification leaves that timing free.
+   * - ``kmb_top``
+     - 106
+     - Output stage entry 1 of partition 3 loads on every bypass while the stage keeps no beat (``kmb_join_fifo``, ``read_pending & bypass``)
+     - The extra load happens only when entry 1 holds no beat, and entry 1 is loaded again before it is ever read.
+   * - ``kmb_join``
+     - 30
+     - Near row 1, group 3 of the list prefetch reads the row pick copy of group 1 (``kmb_join_prefetch``, ``row_pick[g]``)
+     - Every copy of the row pick is reset, cleared and loaded with the same value in the same cycle, so copy 1 always equals copy 3.
+   * - ``kmb_join``
+     - 90
+     - An end record may bypass the SRAM while the last SRAM read is still landing (``kmb_join_fifo``, ``~read_pending``)
+     - The output stage takes the landed beat before the bypass beat in the same cycle, so the end record still leaves last. Only the time at which it leaves changes, which the specification leaves free.
+   * - ``kmb_join``
+     - 92
+     - Compaction slot 81's clock gate no longer opens in reset (``kmb_clock_gate``, ``~rst_n``)
+     - The slot register has no reset, and every slot is written before its beat is read.
+   * - ``kmb_join``
+     - 94, 100
+     - Compaction columns 4 and 11 are written in every cycle (``kmb_join_compact``, ``column_take``)
+     - The write reaches only the twelve slots from the write pointer on. The hold stops the windows once the buffer would pass its hold level of 52 slots, with at most two windows of hits still on their way, so the buffer holds no more than about 80 of its 132 slots. Those twelve slots therefore never hold a couple that waits to be read, and each is written again before its beat is read. A trial run, not kept in the bench, that held ``egress_tready`` low through a wall and so filled the compaction buffer to its hold did not catch either mutant.
+
+Open points
+-----------
+
+- Eight mutants survive, three at the top and five at the partition level. Each is explained above, but none is proved, because sign-off's proof was killed at the top and reached no answer within its time at the partition level. Mutants 98 (top) and 90 (partition) change only when a beat leaves, and no check of the bench can see that, because the specification leaves the timing free within the goal.
+- The bench runs are over sign-off's 40 s guide on a loaded machine. ``signoff run signoff/kmb_top.toml --only lock,design,bench`` on commit cd1c366 measured 44 s for the eleven runs, with the machine's load at 11 to 14 on 15 cores. Its CPU times were 19.7 s for ``workload``, 4.0 s for ``short``, 3.8 s for ``sparse``, 3.4 s for ``repeat`` and 2.5 s or less for each of the other seven. The backlog check of ``sparse`` costs about 3 s of this, mostly in its 6,000-cycle stall. A smaller backlog chunk with a shorter stall would save about 1 s.
+- Revision B is not run. The bench takes ``+revision=B``, but no sign-off configuration of revision B exists yet, so its walk with equal maxima, ``STATUS.overflow`` and the resets of design review finding R9 are untested.
+- Coverage counts the RTL only as the bench reaches it in place. The partition's ports are driven only in the ways that the top drives them, so behaviour that the top never asks for, such as a broadcast during a join, is neither covered nor checked.

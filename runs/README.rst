@@ -1,0 +1,188 @@
+Runs
+====
+
+Each row is a run of the flow or the bench that decided something. Slack is at the slow corner (SS, 5% OCV, 27 ps setup uncertainty) unless the stage says otherwise; hold is at the corner named. Placed and clock-tree figures use estimated wires, routed ones extracted wires. Records of the runs are the ``.rst`` files beside this one, and the pictures are the ``.png`` files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2, std cells)
+     - Record
+   * - kmb_join
+     - ecdeb3f
+     - placement
+     - -45.1
+     - -432
+     - -6.7 (SS, ideal clock)
+     - \-
+     - \-
+     - 8,847
+     - join-placement.rst
+   * - kmb_join
+     - f20f806
+     - placement
+     - +17.6
+     - 0
+     - -6.7 (SS, ideal clock)
+     - \-
+     - \-
+     - 9,568
+     - join-placement.rst
+   * - kmb_join
+     - 66f4076
+     - detailed route at 58%
+     - \-
+     - \-
+     - \-
+     - 12% of the die over capacity
+     - 157 to 230, not converging
+     - \-
+     - join-routing.rst
+   * - kmb_join
+     - 48f54bb
+     - GDS and views at 55%
+     - +8.9 (sign-off +15.6)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 10,145
+     - join-routing.rst
+   * - kmb_join
+     - b5627c3
+     - GDS and views at 58%
+     - +6.5 (sign-off +10.2)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - \-
+     - join-routing.rst
+   * - kmb_top
+     - 31a1421
+     - placement
+     - -221
+     - -57,700
+     - +33.4 (SS, ideal clock)
+     - \-
+     - \-
+     - 9,366
+     - top-placement.rst
+   * - kmb_top
+     - 82dbd43
+     - clock tree
+     - -44.4
+     - -218
+     - +19.6 (SS)
+     - \-
+     - \-
+     - \-
+     - top-routing.rst
+   * - kmb_top
+     - 82dbd43
+     - detailed route, not converged
+     - -98 (global route)
+     - -339 (global route)
+     - +3.4 (FF, global route)
+     - 1 crowded edge
+     - 53,536
+     - 12,581
+     - top-routing.rst
+   * - kmb_top
+     - f2c2c24
+     - global route (clean checkout, committed RTL)
+     - -447.9
+     - -54,313
+     - +2.3 (FF)
+     - 1 crowded edge
+     - \-
+     - 13,535
+     - top-routing.rst
+   * - kmb_top
+     - a2815e1
+     - placement, front-end cells held in their column
+     - -211.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-routing.rst
+   * - kmb_top
+     - 6ee7704
+     - global route (clean checkout)
+     - -126.1 (clock tree -254.3)
+     - \-
+     - 0 (SS and FF)
+     - 1 crowded edge
+     - \-
+     - \-
+     - top-routing.rst
+   * - kmb_join
+     - 4c85ff7
+     - GDS, views, whole sign-off run 2
+     - +9.8 (sign-off +14.1)
+     - 0
+     - +7.2 (FF, sign-off +6.8)
+     - 0
+     - 0
+     - 10,438
+     - join-signoff.rst
+   * - kmb_join
+     - f9e162c
+     - GDS and views, tree with a 50 ps sink-slew bound
+     - +6.8 (sign-off +11.1)
+     - 0
+     - +6.2 (FF, sign-off +5.6)
+     - 0
+     - 0
+     - 10,508
+     - join-signoff.rst
+   * - kmb_top
+     - 8e84537
+     - clock tree, trial 1 of the new floorplan
+     - -39.2 (placed +2.6)
+     - \-
+     - met (SS and FF)
+     - 12,269 crowded edges
+     - \-
+     - \-
+     - top-floorplan.rst
+   * - kmb_top
+     - c6c4abd
+     - global route, regions freed before the tree
+     - -12.0 (clock tree -2.7)
+     - \-
+     - met (SS and FF)
+     - 0
+     - \-
+     - \-
+     - top-floorplan.rst
+   * - kmb_top
+     - 66b88ab
+     - GDS, routed and repaired, 40 um strips
+     - -6.9
+     - -6.9
+     - +10.9 (SS), +4.4 (FF)
+     - 0
+     - 4
+     - 13,416
+     - top-floorplan.rst
+   * - kmb_top
+     - 66b88ab
+     - whole sign-off run 1
+     - -27.5 (sign-off)
+     - -453.6 (sign-off)
+     - +8.3 (sign-off)
+     - 0
+     - 4
+     - 13,415
+     - top-signoff.rst

@@ -1,0 +1,59 @@
+Partition sign-off: whole runs
+==============================
+
+Two whole ``signoff run signoff/kmb_join.toml`` runs were made on the routed partition, one at a time, each on 6 cores of a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Failed checks
+     - Time
+   * - 1 (build/signoff/kmb_join.full)
+     - commit 5e6d4c9, clock tree at the tree builder's own slew aim
+     - FAIL, 23 passed
+     - structure, gatesim, coverage, clocks
+     - 73 min
+   * - 2 (build/signoff/kmb_join.full2, ``--record``)
+     - commit 4c85ff7, tree aimed at 70 ps through the clock path's transition limit
+     - FAIL, 26 passed
+     - clocks
+     - 58 min
+
+Run 1
+-----
+
+::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 15 constant outputs not listed ...: pair_data[126], pair_data[127], ...
+            fail unread_input: 1 unread inputs not listed ...: test_mode
+    FAIL  gatesim      0 of 22 items passed
+            fail synth/test=workload: fails from seed2, seed3, ones: %Error: kmb_merge.sv:129:
+            Assertion failed in kmb_tb.dut.u_front.u_merge: merge: a sorted chunk arrived while another one waits
+    ERROR coverage     1 of 2 items passed
+            error run: run test=workload of kmb_tb does not pass: ... chunk 0 spread: 54150 pair differences
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 60.428 ps (at most 60), u_match.mt_hit[6]$_SDFF_PP0_/CLK; 4 of 10852 pins over
+
+Fixes: the pair format's unused bits and the unread ``test_mode`` are listed under ``[[allow]]`` with their reasons (commit 4c85ff7). The RTL's own checks fired at cycle 0 in gate-level runs that start every flop at a random value; they now wait for a reset (4b45a40). The bench compiled wrongly under Verilator's line coverage, where a test of a class handle against null was dropped; the bench now marks the chunk in progress with a flag (cf5213d, doc/verification.rst). The clock tree was aimed at 70 ps at SS.
+
+Run 2
+-----
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed     lines 99.256 %, branches 99.206 %
+    PASS  mutants      2 of 2 items passed     29 of 30 caught, control 16 of 20
+    PASS  gatesim      22 of 22 items passed
+    PASS  ir           2 of 2 items passed     VDD 0.208 %, VSS 0.219 % (at most 1)
+    PASS  drc          3 of 3 items passed
+    FAIL  clocks       7 of 10 items passed
+            fail port_skew/func/SS/core_clk: 0.045891 ns (at most 0.04545), u_stream.address[6]$_SDFFE_PP0P_/CLK at 0.3521, mean 0.3062
+            fail slew/func/TT: 72.934 ps (at most 60), u_stream.addend[15]$_SDFFE_PP0P_/CLK; 3 of 10852 pins over
+    figures: setup_slack_ns=0.014097 hold_slack_ns=0.006761 power_mw=84.73 synth_cells=53162
+
+Worst setup at SS is ``pair_ready`` to ``u_fifo.stat_backlog[9]`` (+14.1 ps), worst hold at FF +6.8 ps. Aiming the tree at 70 ps through the clock path's transition limit made the edges slower, not sharper: the tree builder took the limit as its aim. The tree is now built with a slew limit of 50 ps at register pins (the tree builder's sink-slew bound, which aims at four fifths of it).

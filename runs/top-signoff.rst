@@ -1,0 +1,63 @@
+Top sign-off: first whole run
+=============================
+
+One whole ``signoff run signoff/kmb_top.toml --record`` was made on the routed top of commit 66b88ab (build/signoff/kmb_top.full), on 6 cores, with the partitions as their views and GDS from commit f9e162c.
+
+It took 135 minutes and ended::
+
+    SIGNOFF FAIL kmb_top (not signed off): 22 passed; failed: structure, crossings, clocks, electrical, levels; open: routing, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks, in the order they ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 56 s
+    FAIL  structure    6 of 7 items passed, 68 s
+            fail drivers: 15 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 10 more
+    PASS  placement    4 of 4 items passed, 113 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 196 s
+    FAIL  crossings    6 of 7 items passed, 268 s
+            fail reset/core_rst_n: core_rst_n reaches u_front.u_bcast.g_part[0].u_stage.u_row_gate.u_icg.ENA, which is no flip-flop, core_rst_n reaches u_front.u_bcast.g_part[1].u_stage.u_row_gate.u_icg.ENA, which is no f...
+    PASS  equiv        6 of 6 items passed, 290 s
+    PASS  parasitics   3 of 3 items passed, 975 s
+    FAIL  electrical   13 of 14 items passed, 975 s
+            fail pending/*: nothing fails under the pending row kmb_top:electrical: remove the row
+    OPEN  slack        41 of 42 items passed, 987 s
+            fail setup/func/SS: -0.027456 ns (at least 0), u_reset_sync.hold_stage2[3]$_DFF_P_/QN to u_join1/core_rst_n; 116 of 36981 endpoints miss, by 0.4536 ns in all [open: setup at SS missed by 211.6 ps placed (egres...
+    PASS  corners      11 of 11 items passed, 996 s
+    PASS  rtl          6 of 6 items passed, 1009 s
+    PASS  bench        15 of 15 items passed, 1063 s
+    PASS  lvs          7 of 7 items passed, 1373 s
+    PASS  coverage     4 of 4 items passed, 1542 s
+    PASS  macros       11 of 11 items passed, 1701 s
+    PASS  power        4 of 4 items passed, 2249 s
+    PASS  constrained  19 of 19 items passed, 2793 s
+    PASS  exceptions   3 of 3 items passed, 2793 s
+    FAIL  clocks       15 of 16 items passed, 2793 s
+            fail port_skew/func/SS/core_clk: 0.054599 ns (at most 0.04545), u_egress.u_output.g_group[4].main_q[2]$_DFFE_PP_/CLK at 0.5575, mean 0.6121; 320 of 420 port registers over
+    PASS  sdc          21 of 21 items passed, 2803 s
+    PASS  ir           2 of 2 items passed, 3005 s
+    PASS  gatesim      22 of 22 items passed, 3070 s
+    OPEN  routing      5 of 6 items passed, 5607 s
+            fail rules/Metal_Spacing/M4: 4 in /var/cache/frostline-kmb/build/signoff/kmb_top.full/routing/violations.txt: _018369_ and inst:u_front.u_bank_b.g_macro[1].u_sram.u_ram at 45.490 365.208 um, _018497_ and inst:...
+    PASS  mutants      2 of 2 items passed, 6073 s
+    PASS  drc          3 of 3 items passed, 8067 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail kmb_join: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        1 of 1 items passed, 0 s
+
+Figures (``--record``, in runs/signoff.csv)::
+
+    bench_chunk_cycles=3842 synth_cells=61177 die_area_um2=2.089e+05 core_area_um2=2.0612e+05 cell_area_um2=13415 wire_length_um=9.3776e+05 power_mw=77.939 period_ns=0.909 setup_slack_ns=-0.027456 hold_slack_ns=0.008266 timed_endpoints=74686 exceptions=19 excepted_endpoints=2914 max_delays_ns=10.909
+
+Causes and what followed
+------------------------
+
+* ``structure``: 15 nets with drivers that can fight, ``scan_out[0]`` to ``[14]``. The nets between ``u_join3``'s scan outputs and the port buffers kept the ports' names, so the netlist written from the layout made them second drivers of the ports. The final step now renames such nets (commit bb4458b). On the layout written again with that step, ``signoff run --only structure`` passes 7 of 7 items (build/signoff/top_structure2); no whole run has followed.
+* ``crossings``: ``core_rst_n`` reaches the clock gates' enables (820 pins) through the reset synchronizer's test-mode bypass. Synthesis builds the bypass multiplexer with a consensus term, ``~core_rst_n & hold``, which ``test_mode`` held at 0 does not block, so the structural check finds the port beyond the synchronizer although the function does not depend on it. The fix is to keep the multiplexer as a kit cell behind the synchronizer's wrapper, which changes the frozen RTL; not done.
+* ``clocks``: the egress output registers are clocked 54.6 ps ahead of the mean arrival (320 of 420 port registers over 45.45 ps). The output block sits at the east edge, nearest the end of the tree; the tree builder's bound of 80 ps leaves it room.
+* ``slack``: setup at SS -27.5 ps from the reset copy of ``u_join1`` into its ``core_rst_n``, and -10.6 ps from ``egress_tready`` to the output registers, 116 of 36,981 endpoints; hold met. The flow's own report on extracted wires gave -6.9 ps on the same reset path; the difference is the early output registers above and sign-off's own extraction.
+* ``electrical``: only the stale open-item row for the spare ties (the check itself passed), removed.
+* ``levels``: the partition's GDS of commit f9e162c, with the sharper clock tree, has had no whole run of its own; its last whole run (run 2) judged the GDS of commit 4c85ff7.
+* ``routing``: the 4 markers that the flow reports (open item).
+* ``drc`` passed on 429 of the die's 2,145 windows.
