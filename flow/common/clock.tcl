@@ -38,10 +38,9 @@ proc ungated_tree_nets {net} {
   return $found
 }
 
-# Hang each detached SRAM clock pin on the ungated leaf net whose driver
-# is nearest to it, so that the SRAMs are clocked with the registers
-# around them. Returns the names of the nets used.
-proc attach_macro_clocks {detached root_net} {
+# Leaf nets of the ungated register tree below a clock net, each with
+# the buffer that drives it
+proc ungated_leaves {root_net} {
   set leaves {}
   foreach net [ungated_tree_nets $root_net] {
     set driver ""
@@ -60,26 +59,103 @@ proc attach_macro_clocks {detached root_net} {
   if {![llength $leaves]} {
     error "no leaf net of the ungated tree below [$root_net getName]"
   }
+  return $leaves
+}
+
+# The leaf of a list whose driver is nearest to a pin, and the distance
+proc nearest_leaf {leaves iterm} {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Hang each detached SRAM clock pin on the ungated leaf net whose driver
+# is nearest to it, so that the SRAMs are clocked with the registers
+# around them. Returns the names of the nets used.
+proc attach_macro_clocks {detached root_net} {
+  set leaves [ungated_leaves $root_net]
   set used {}
   foreach iterm $detached {
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      lassign $leaf net driver
-      lassign [$driver getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    $iterm connect $best
-    lappend used [$best getName]
+    lassign [nearest_leaf $leaves $iterm] leaf distance
+    set net [lindex $leaf 0]
+    $iterm connect $net
+    lappend used [$net getName]
     puts [format "clock: [[$iterm getInst] getName] on %s, driver %.1f um away" \
-      [$best getName] [ord::dbu_to_microns $best_distance]]
+      [$net getName] [ord::dbu_to_microns $distance]]
   }
   return $used
+}
+
+# Give each detached SRAM clock pin a buffer of its own, of the same kind
+# as the leaf buffers, fed from the net that feeds the nearest leaf's
+# buffer. The SRAM's pin (25 fF) then loads no register leaf, and the
+# SRAM is clocked one buffer below that net, as the registers of the leaf
+# are. The buffer stands just off the SRAM's pin edge. Returns the new
+# buffers' names.
+proc attach_macro_clocks_buffered {detached root_net} {
+  set block [ord::get_db_block]
+  set leaves [ungated_leaves $root_net]
+  set added {}
+  foreach iterm $detached {
+    lassign [nearest_leaf $leaves $iterm] leaf distance
+    lassign $leaf leaf_net driver
+    set feed ""
+    foreach driver_iterm [$driver getITerms] {
+      if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+        set feed [$driver_iterm getNet]
+      }
+    }
+    if {$feed eq ""} {
+      error "leaf buffer [$driver getName] has no input net"
+    }
+    set sram [$iterm getInst]
+    set name "[$sram getName]_clock_buffer"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set master [$driver getMaster]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    set input ""
+    set output ""
+    foreach buffer_iterm [$buffer getITerms] {
+      set type [[$buffer_iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND}} continue
+      if {[$buffer_iterm isInputSignal]} {
+        set input $buffer_iterm
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        set output $buffer_iterm
+      }
+    }
+    $input connect $feed
+    $output connect $net
+    $iterm connect $net
+
+    # Off the pin edge, at the pin's height
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set box [$sram getBBox]
+    set gap [ord::microns_to_dbu 2.0]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend added $name
+    puts [format "clock: [$sram getName] on %s through %s, fed from %s, leaf driver %.1f um away" \
+      [$net getName] $name [$feed getName] [ord::dbu_to_microns $distance]]
+  }
+  return $added
 }
 
 # Mean, earliest and latest clock arrival at the registers of a clock,

@@ -21,9 +21,10 @@ set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # transition limit 72.9 ps)
 build_clock_tree BUFx12f_ASAP7_75t_L $tree_buffers 25 50
 
-# Hang the SRAMs on the register tree and even it out again
+# Hang the SRAMs on the register tree, each through a buffer of its own so
+# that its pin does not slow the registers of a leaf, and even the tree out
 set root_net [$block findNet core_clk]
-attach_macro_clocks $srams $root_net
+attach_macro_clocks_buffered $srams $root_net
 even_clock_tree 25
 global_connect
 
