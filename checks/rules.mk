@@ -123,7 +123,10 @@ $(TOP_CHECK)/equiv.ok: $(TOP_CHECK)/netlist.v $(CHECK_RTL) $(CHECK_EQUIV) script
 	  || python3 scripts/open_items.py --failed --key equiv_kmb_top; })
 	touch $@
 
-# Floorplan and scan targets of each level's database and the flow's settings
+# Floorplan and scan targets of each level's database and the flow's settings.
+# The check's own exit status is not the verdict: the open-item gate reads
+# its log, fails each FAIL line that signoff/pending does not list, and
+# fails a log without its closing line, as after a crash.
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DB=build/$(1)/$(2).odb CHECK_SYNTH_NETLIST=build/$(1)/synth.v \
   CHECK_FLOW_SCRIPTS="flow/common/setup.tcl $(wildcard flow/$(1)/*.tcl)" $(CHECK_PNR_RUN) scripts/floorplan_check.tcl
 
@@ -131,7 +134,7 @@ check-floorplan-kmb_join: $(JOIN_CHECK)/floorplan.ok
 $(JOIN_CHECK)/floorplan.ok: $(JOIN_DIR)/$(JOIN_CHECK_STAGE).odb $(JOIN_DIR)/synth.v scripts/floorplan_check.tcl
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call timed,$(@D),floorplan,$(call check_floorplan,kmb_join,$(JOIN_CHECK_STAGE)))
+	$(call timed,$(@D),floorplan,{ $(call check_floorplan,kmb_join,$(JOIN_CHECK_STAGE)) || true; })
 	python3 scripts/open_items.py --log $(@D)/floorplan.log --key floorplan_kmb_join
 	touch $@
 
@@ -139,7 +142,7 @@ check-floorplan-kmb_top: $(TOP_CHECK)/floorplan.ok
 $(TOP_CHECK)/floorplan.ok: $(TOP_DIR)/$(TOP_CHECK_STAGE).odb $(TOP_DIR)/synth.v scripts/floorplan_check.tcl
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call timed,$(@D),floorplan,$(call check_floorplan,kmb_top,$(TOP_CHECK_STAGE)))
+	$(call timed,$(@D),floorplan,{ $(call check_floorplan,kmb_top,$(TOP_CHECK_STAGE)) || true; })
 	python3 scripts/open_items.py --log $(@D)/floorplan.log --key floorplan_kmb_top
 	touch $@
 include checks/targets.mk
