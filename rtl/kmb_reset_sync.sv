@@ -37,7 +37,23 @@ module kmb_reset_sync #(
     hold_stage2 <= {COPIES{hold_stage1}};
   end
 
-  // Bypass in test mode so that the reset port controls the flops
-  assign rst_n_out = test_mode ? {COPIES{rst_n_in}} : hold_stage2;
+  // Bypass in test mode so that the reset port controls the flops. Each
+  // copy's multiplexer is a kit AND-OR cell, kept through synthesis, so
+  // that with test_mode low no path leads from the port past the
+  // synchronizer; a multiplexer left to synthesis gained a consensus term
+  // (port AND last stage) that test_mode does not block.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    AO22x2_ASAP7_75t_R u_bypass (
+      .A1 (test_mode),
+      .A2 (rst_n_in),
+      .B1 (test_mode_n),
+      .B2 (hold_stage2[copy]),
+      .Y  (rst_n_out[copy])
+    );
+  end
 
 endmodule

@@ -10,6 +10,8 @@ TOP_RTL ?= rtl/kmb_pkg.sv $(filter-out rtl/kmb_pkg.sv rtl/kmb_join% rtl/kmb_revb
 TOP_SDC := constraints/kmb_top_func.sdc
 TOP_SHIFT_SDC := constraints/kmb_top_shift.sdc
 TOP_COMMON := $(wildcard flow/common/*.tcl)
+# The top also keeps the reset synchronizer's bypass multiplexers
+TOP_KEEP_CELLS := $(KEEP_CELLS) *u_bypass
 
 # Partition views: the routed partition's hand-off views (TOP_VIEWS =
 # partition), or views that this level writes from the partition's placed
@@ -146,7 +148,7 @@ $(TOP_DIR)/synth.v $(TOP_DIR)/synth_cells.txt &: $(TOP_RTL) $(TOP_SDC) $(SYNTH_S
 	$(call timed,$(TOP_DIR),synth,\
 	  SYNTH_TOP=kmb_top SYNTH_OUT_DIR=$(TOP_DIR) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS) $(TOP_PARTITION_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
-	  SYNTH_KEEP_CELLS="$(KEEP_CELLS)" $(SYNTH_RUN))
+	  SYNTH_KEEP_CELLS="$(TOP_KEEP_CELLS)" $(SYNTH_RUN))
 
 # Floorplan, partitions, SRAMs, pins, regions, taps and scan flops
 # Settings that shape the layout, recorded so that a change redoes it

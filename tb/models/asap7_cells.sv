@@ -34,3 +34,15 @@ module TIEHIx1_ASAP7_75t_R (
   assign H = 1'b1;
 
 endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
