@@ -115,9 +115,9 @@ foreach chain $core_chains {
 }
 
 # Place spare clusters along the west strip, the merge strip and the
-# egress column, at most 60 um apart, all in the core domain, and one
-# more beside an ungated flop of kmb_regs and of kmb_ingest, with four
-# flops each on that flop's clock net
+# egress column, at most 60 um apart, and in the end strips (below), all
+# in the core domain, and one more beside an ungated flop of kmb_regs and
+# of kmb_ingest, with four flops each on that flop's clock net
 set partition_box [[$block findInst u_join0] getBBox]
 set sram_west {}
 set sram_east {}
@@ -136,10 +136,30 @@ set columns [list \
   [expr {([$partition_box xMax] + [$core xMax]) / 2}]]
 set pitch [ord::microns_to_dbu 60.0]
 set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+
+# The strips above and below the partition stack lie up to 90 um from the
+# columns' clusters across the partitions' width, so each strip gets two
+# more, at a third and two thirds of that width, in the strip's middle
+set stack_low 1e12
+set stack_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram_256x128"} {
+    set box [$inst getBBox]
+    set stack_low [expr {min($stack_low, [$box yMin])}]
+    set stack_high [expr {max($stack_high, [$box yMax])}]
+  }
+}
+set strip_points {}
+foreach y [list [expr {([$core yMin] + $stack_low) / 2}] [expr {($stack_high + [$core yMax]) / 2}]] {
+  foreach part {1 2} {
+    set x [expr {[$partition_box xMin] + $part * [$partition_box dx] / 3}]
+    lappend strip_points [list $x [expr {int($y)}]]
+  }
+}
 set regs_flop [ungated_flop $block u_regs. fabric_clk]
 set ingest_flop [ungated_flop $block u_front.u_ingest. core_clk]
 set anchors [list $regs_flop $ingest_flop]
-set clusters [expr {[llength $columns] * $rows + [llength $anchors]}]
+set clusters [expr {[llength $columns] * $rows + [llength $strip_points] + [llength $anchors]}]
 # Aim at 2.5% of the area after repair, which adds about a fifth
 set target [expr {0.025 * 1.2 * [standard_cell_area]}]
 set copies [expr {max(1, int(round($target / ($clusters * [spare_cluster_area]))))}]
@@ -156,6 +176,12 @@ foreach x $columns {
     puts $report [format "cluster %d at %.1f %.1f flops %d" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $flops]
     incr index
   }
+}
+foreach point $strip_points {
+  lassign $point x y
+  set flops [add_spare_cluster $block $index $x $y $copies 0 $core_clock]
+  puts $report [format "cluster %d at %.1f %.1f flops %d in an end strip" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $flops]
+  incr index
 }
 foreach anchor $anchors {
   set box [$anchor getBBox]
