@@ -1,17 +1,17 @@
 name,figure,value
 kmb_join,bench_chunk_cycles,3842
-kmb_join,cell_area_um2,10438.4
+kmb_join,cell_area_um2,10459.2
 kmb_join,core_area_um2,25193.8
 kmb_join,die_area_um2,26320.5
 kmb_join,excepted_endpoints,0
 kmb_join,exceptions,2
-kmb_join,hold_slack_ns,0.006761
+kmb_join,hold_slack_ns,0.005616
 kmb_join,period_ns,0.909
-kmb_join,power_mw,84.7297
-kmb_join,setup_slack_ns,0.014097
+kmb_join,power_mw,84.6467
+kmb_join,setup_slack_ns,0.01457
 kmb_join,synth_cells,53162
 kmb_join,timed_endpoints,57362
-kmb_join,wire_length_um,643193
+kmb_join,wire_length_um,650229
 kmb_top,bench_chunk_cycles,3842
 kmb_top,cell_area_um2,13415.5
 kmb_top,core_area_um2,206121

@@ -49,6 +49,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Mend slew on the extracted wires first, with 5% of each limit in hand
+# for sign-off's own extraction: the scan input's port buffer drove 108 um
+# of M5 into a large inverter, 337 ps against 320 at SS in sign-off
+repair_design -slew_margin 5
 repair_timing -setup_margin 5 -hold_margin 6
 detailed_placement
 global_connect
