@@ -241,7 +241,7 @@ Resets
 
 Registers that need a reset have a synchronous one, because ASAP7's scan flops have no asynchronous reset.
 
-The core domain takes its reset from ``kmb_reset_sync``. Its first two flops are non-scan flops with an asynchronous clear, so the reset asserts at once and releases on a clock edge. Two ordinary flops follow them, and every core reset, the reset term of every clock-gate enable, and the gating of ``ingest_tready`` and ``egress_tvalid`` come from the last of these. Resets, gate enables and port handshakes therefore change only just after a clock edge, never in mid-cycle. The core logic enters reset at the second rising edge after ``core_rst_n`` falls and leaves it at the fourth rising edge after ``core_rst_n`` rises (Frostline-KMB interface, section Core reset). In ``test_mode`` the synchronizer is bypassed, so the reset port drives the synchronous resets directly. The two clearing flops stay out of the scan chains.
+The core domain takes its reset from ``kmb_reset_sync``. Its first two flops are non-scan flops with an asynchronous clear, so the reset asserts at once and releases on a clock edge. Two ordinary flops follow them, and every core reset, the reset term of every clock-gate enable, and the gating of ``ingest_tready`` and ``egress_tvalid`` come from the last of these. Resets, gate enables and port handshakes therefore change only just after a clock edge, never in mid-cycle. The core logic enters reset at the second rising edge after ``core_rst_n`` falls and leaves it at the fourth rising edge after ``core_rst_n`` rises (Frostline-KMB interface, section Core reset). In ``test_mode`` the synchronizer is bypassed, so the reset port drives the synchronous resets directly. The bypass is one kit AND-OR cell for each copy of the last flop, kept through synthesis so that no consensus term joins the asynchronous reset port to the clock-gate enables; the layout places each copy's cell beside the copy's flop, in the region of the loads it serves. The two clearing flops stay out of the scan chains.
 
 The fabric domain uses ``fabric_rst_n`` directly as its synchronous reset. AHB-Lite asserts and releases it on a clock edge, and a synchronizer would lose a transfer in the first cycle after the reset (Frostline-KMB interface, section Fabric reset).
 
@@ -290,7 +290,7 @@ Macros
 
 ``fakeram_256x128`` is 16.72 x 84 um (1,404.5 um2). It blocks M1 to M4, has all its signal pins on one long edge on M4, and takes its supply on M4 stripes across its width. Its pin edge faces the logic that it serves, so a macro west of its logic is mirrored about the vertical axis. The SRAM model asks for about 50 ps of hold on every input at every corner, so the rows beside each pin edge are left clear for hold buffers.
 
-In a partition the eight macros stand in one row (84 um of its 125 um height). The six list SRAMs lie toward the west (broadcast) side and the two FIFO SRAMs toward the east (egress) side, with their pins facing the join logic between them. At the top, the six run SRAMs stand in two columns of three in the front-end column, bank A west of bank B, both with their pins facing east toward the merge logic. Each column is 3 x 84 = 252 um tall and centred on the die, so no SRAM lies more than one and a half SRAM heights from the merge logic. Bank A's pins open into a 5 um channel beside bank B, and its wires cross bank B above M4. (A single stack of six, 504 um tall, left a merge FIFO 300 um from bank A's northern macro.)
+In a partition the eight macros stand in one row (84 um of its 125 um height). The six list SRAMs lie toward the west (broadcast) side and the two FIFO SRAMs toward the east (egress) side, with their pins facing the join logic between them. At the top, the six run SRAMs stand in two columns of three in the front-end column, bank A west of bank B, both with their pins facing east toward the merge logic. The macros of a column stand 0.96 um apart (20 M4 pitches), since abutted macros left a spacing fault on M4 at each lowest read pin against the macro below. Each column is 3 x 84 + 2 x 0.96 = 253.92 um tall and centred on the die, so no SRAM lies more than one and a half SRAM heights from the merge logic. Bank A's pins open into a 5 um channel beside bank B, and its wires cross bank B above M4. (A single stack of six, 504 um tall, left a merge FIFO 300 um from bank A's northern macro.)
 
 Pins
 ~~~~

@@ -86,8 +86,11 @@ foreach partition $partitions {
 # A's pins open into a channel beside bank B, whose wires cross bank B
 # above M4. Each column is centred on the core and its rows on the M4
 # pitch, so that no SRAM lies more than one and a half SRAM heights from
-# the merge logic at the middle.
-set stack_height [expr {3 * $sram_height}]
+# the merge logic at the middle. A gap of whole M4 pitches parts the SRAMs
+# of a column: abutted, the router left a spacing marker on M4 at each
+# lowest read pin, against the obstruction of the SRAM below.
+set sram_gap [expr {0.048 * round($::env(SRAM_GAP) / 0.048)}]
+set stack_height [expr {3 * $sram_height + 2 * $sram_gap}]
 set sram_x [expr {$site_width * round(($margin_x + $::env(WEST_WIDTH)) / $site_width)}]
 set sram_top [expr {0.048 * floor(($margin_y + ($core_height + $stack_height) / 2) / 0.048)}]
 set bank_pitch [expr {$site_width * round(($sram_width + $::env(SRAM_CHANNEL)) / $site_width)}]
@@ -96,7 +99,7 @@ foreach sram $srams {
   set bank [expr {[string match *u_bank_b* [$sram getName]] ? 1 : 0}]
   set row [lindex $rows $bank]
   lset rows $bank [expr {$row + 1}]
-  place_fixed $sram [expr {$sram_x + $bank * $bank_pitch}] [expr {$sram_top - ($row + 1) * $sram_height}] MY
+  place_fixed $sram [expr {$sram_x + $bank * $bank_pitch}] [expr {$sram_top - ($row + 1) * $sram_height - $row * $sram_gap}] MY
 }
 if {$rows ne {3 3}} {
   error "expected three SRAMs in each bank, found $rows"
@@ -265,7 +268,8 @@ foreach partition $partitions {
   set width [expr {[prefix_area $block $stage] / ($high - $low + 4) / $region_density}]
   set box [list [expr {$part_x - $halo - $width}] [expr {$low - 2}] [expr {$part_x - $halo}] [expr {$high + 2}]]
   set reset_copy "u_reset_sync.hold_stage2\\\[[expr {$index + 2}]\\\]"
-  region_for $block bcast_stage_$index [list $stage $reset_copy] [list $box]
+  set reset_bypass "u_reset_sync.g_copy\\\[[expr {$index + 2}]\\\]."
+  region_for $block bcast_stage_$index [list $stage $reset_copy $reset_bypass] [list $box]
   set drivers [private_drivers [$partition findITerm core_rst_n] 4]
   foreach iterm [$partition getITerms] {
     if {[string match bcast_* [[$iterm getMTerm] getName]]} {
@@ -288,7 +292,7 @@ foreach partition $partitions {
 # partitions' pair beats run along the column. The block fills at least
 # the gap between the pair pins of u_join1 and u_join2.
 set egress_west [expr {$part_x + $part_width + $halo}]
-set egress_prefixes {u_egress. u_reset_sync.hold_stage2\\\[1\\\]}
+set egress_prefixes {u_egress. u_reset_sync.hold_stage2\\\[1\\\] u_reset_sync.g_copy\\\[1\\\].}
 set egress_area 0.0
 foreach prefix $egress_prefixes {
   set egress_area [expr {$egress_area + [prefix_area $block $prefix]}]
@@ -306,7 +310,7 @@ set block_box [list $egress_west $output_low $core_x_high $output_high]
 # chunk-done flop, which egress_tready reaches, in a box at the east edge
 # of the block beside the egress pins, so that the ready's tree to the
 # output registers stays short
-set slice_prefixes {u_egress.u_output. u_egress.chunk_done u_reset_sync.hold_stage2\\\[1\\\]}
+set slice_prefixes {u_egress.u_output. u_egress.chunk_done u_reset_sync.hold_stage2\\\[1\\\] u_reset_sync.g_copy\\\[1\\\].}
 set slice_area 0.0
 foreach prefix $slice_prefixes {
   set slice_area [expr {$slice_area + [prefix_area $block $prefix]}]
@@ -320,9 +324,12 @@ region_for $block egress_output $slice_prefixes [list $slice_box]
 region_for $block egress_block {u_egress.} [boxes_less $block_box [list $slice_box]]
 lappend egress_holes $block_box
 
-# Add the egress copy's reset mux, which synthesis merges with test-mode
-# inverters on the west edge, and the gates in front of the egress
-# ports, so that the placer does not pull them to the west edge
+# Add the cells that the egress copy of the core reset drives ahead of its
+# bypass cell, and the gates in front of the egress ports, so that the
+# placer does not pull them to the west edge. Each copy's bypass cell
+# stays with its copy: held in the front column, the egress copy's cell
+# drew the output registers' enable gates 250 um west, and egress_tready
+# missed by 393 ps at placement.
 set egress_group [$block findGroup egress_output]
 set reset_copy [$block findInst {u_reset_sync.hold_stage2\[1\]$_DFF_P_}]
 if {$reset_copy eq "NULL"} {
