@@ -26,10 +26,12 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Repair the misses that the extracted wires show and route the changed
-# nets again
+# nets again. Setup keeps 10 ps in hand: sign-off's own extraction read
+# egress_tready into the output registers 3.3 ps worse than this one
+# (+2.1 ps here, -1.2 ps there) with a margin of 5.
 puts [format "$level: before repair at $corner, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
-repair_timing -setup_margin 5 -hold_margin 6
+repair_timing -setup_margin 10 -hold_margin 6
 detailed_placement
 global_connect
 global_route -end_incremental

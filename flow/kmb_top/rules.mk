@@ -227,9 +227,14 @@ $(TOP_DIR)/5_5_eco_slow.odb: $(TOP_DIR)/5_4_eco_fast.odb flow/kmb_top/eco.tcl $(
 	$(call timed,$(TOP_DIR),5_5_eco_slow,$(top_env) ECO_CORNER=slow ECO_FROM=5_4_eco_fast ECO_TO=5_5_eco_slow \
 	  $(PNR_RUN) flow/kmb_top/eco.tcl)
 
+# Hold buffers on egress_tready's tree that the fast corner no longer needs
+$(TOP_DIR)/5_6_trim.odb: $(TOP_DIR)/5_5_eco_slow.odb flow/kmb_top/trim.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_6_trim,$(top_env) TRIM_FROM=5_5_eco_slow TRIM_TO=5_6_trim \
+	  $(PNR_RUN) flow/kmb_top/trim.tcl)
+
 # Final database, DEF and netlist, from the routed database or from the
 # repair on it (TOP_FINAL_FROM = 5_2_route)
-TOP_FINAL_FROM ?= 5_5_eco_slow
+TOP_FINAL_FROM ?= 5_6_trim
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/kmb_top/final.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),6_final,$(top_env) FINAL_FROM=$(TOP_FINAL_FROM) $(PNR_RUN) flow/kmb_top/final.tcl)
 
