@@ -364,7 +364,9 @@ The partition's count lies within 4% of its estimate at W = 12, which is the val
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen from commit 08ece9a on. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline below is fixed with it.
+The RTL is frozen from commit 08ece9a on (a commit of the history that came before this repository's first commit, 0c7629d, which holds its whole tree). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline below is fixed with it.
+
+One RTL change has followed the freeze: commit ebfb78e keeps the reset synchronizer's test-mode bypass as one kit AND-OR cell for each copy, because sign-off's crossing check of the top's first whole run found ``core_rst_n`` reaching 820 clock-gate enables through a consensus term that synthesis had added to the bypass multiplexer.
 
 .. list-table::
    :header-rows: 1

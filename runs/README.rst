@@ -186,3 +186,53 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 4
      - 13,415
      - top-signoff.rst
+   * - kmb_join
+     - b5601fb
+     - GDS and views, slew mended in the ECO
+     - +10.8 (sign-off +14.6)
+     - 0
+     - +6.7 (FF; sign-off +5.6)
+     - 0
+     - 0
+     - 10,459
+     - join-signoff.rst
+   * - kmb_join
+     - b5601fb
+     - whole sign-off runs 3 and 4
+     - +14.6 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 10,459
+     - join-signoff.rst
+   * - kmb_top
+     - 917c1be
+     - GDS, bypass cells in their regions, SRAMs parted, skew bound 45 ps (run H)
+     - +2.1 (sign-off -1.2)
+     - 0
+     - +23.2 (SS), +7.5 (FF)
+     - 0
+     - 0
+     - 13,157
+     - top-closure.rst
+   * - kmb_top
+     - cdfdcae
+     - GDS, ECO margin 10 ps and the hold-buffer stage
+     - +10.8
+     - 0
+     - +23.6 (SS), +7.3 (FF)
+     - 0
+     - 0
+     - 13,157
+     - top-closure.rst
+   * - kmb_top
+     - cdfdcae
+     - whole sign-off run 2
+     - +11.8 (sign-off)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 router markers; 16 DRC markers (M6.AUX.3)
+     - 13,158
+     - top-signoff.rst

@@ -99,3 +99,52 @@ Findings
   was taken into the flow's defaults (``TOP_CTS_MAX_SKEW``,
   ``TOP_SRAM_GAP``). A bound of 60 ps (run G) was worse after the tree
   than either, and was stopped at global route.
+
+Sign-off's reading of run H, and the last repairs
+-------------------------------------------------
+
+Sign-off's ``--only`` run on run H's layout (commit 917c1be) passed
+``structure``, ``electrical``, ``routing`` and ``clocks``, and
+``crossings`` once its open-item row had gone: the kept bypass cells
+removed the path from ``core_rst_n`` to the clock-gate enables. ``slack``
+read -1.2 ps at SS on one endpoint, ``egress_tready`` into
+``u_egress.u_output.g_group[0].main_q[2]``, where the flow read +2.1 ps.
+Hold at FF read +8.3 ps.
+
+That path carried four hold buffers from the fast corner's repair. The
+output registers are clocked after the mean arrival at FF (the reference
+pin of the port budgets) and before it at SS, so the port needs delay at
+one corner and speed at the other. Two changes followed (commit cdfdcae):
+
+* the routed ECO keeps 10 ps of setup in hand instead of 5; alone, this
+  left the last pass at +2.1 ps in its own report and +4.5 ps in the
+  final report;
+* a new stage, ``5_6_trim``, measures at FF the hold slack through each
+  hold buffer on the port's tree and its delay on that path, and takes
+  out those whose delay every path through them can spare above the ECO's
+  6 ps hold margin. Of the four, it took out one, on the trunk (hold
+  slack 15.1 ps through it, delay 9.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (commit cdfdcae)
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Router markers
+   * - after the ECO (5_5_eco_slow)
+     - +4.5
+     - +23.6
+     - +7.4
+     - 0
+   * - after taking out the buffer (5_6_trim), final report
+     - +10.8
+     - +23.6
+     - +7.3
+     - 0
+
+A first version of the stage took out all four on an estimate that did not
+see the change (the timer kept the extracted delays of the old nets); the
+final report then read -6.8 ps of hold at FF, and the stage was rewritten
+to decide from the slack and delays measured before any change.

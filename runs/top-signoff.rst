@@ -61,3 +61,35 @@ Causes and what followed
 * ``levels``: the partition's GDS of commit f9e162c, with the sharper clock tree, has had no whole run of its own; its last whole run (run 2) judged the GDS of commit 4c85ff7.
 * ``routing``: the 4 markers that the flow reports (open item).
 * ``drc`` passed on 429 of the die's 2,145 windows.
+
+Second whole run
+----------------
+
+The second whole run (build/signoff/kmb_top.full2, ``--record``, 8 cores, 65 minutes) judged the routed top of commit cdfdcae, built on the partition of commit b5601fb, whose own run 4 had passed. It ended::
+
+    SIGNOFF FAIL kmb_top (not signed off): 26 passed; failed: ir, drc, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks that failed the first run now pass: ``structure``, ``crossings`` (the kept bypass cells), ``clocks`` (port registers within 36.2 ps of the mean at SS, against 45.45), ``slack``, ``electrical``, ``routing`` (no marker) and ``levels``. Excerpts::
+
+    PASS  slack        42 of 42 items passed     setup +11.8 ps at SS (egress_tready into u_egress.u_output.g_group[0].main_q[2]); hold +6.1 ps at FF
+    PASS  clocks       16 of 16 items passed     clock pin slew 44.8 ps at TT (at most 60)
+    PASS  coverage     4 of 4 items passed       lines 100 % (1098 of 1098), branches 100 % (384 of 384)
+    PASS  mutants      2 of 2 items passed       28 of 30 caught, 2 proved equivalent; control 18 of 20
+    FAIL  exceptions   2 of 3 items passed
+            fail paths: 3 of 19 exceptions match no path in any mode: set_false_path at constraints/kmb_top_func.sdc:89, :90, :91
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.4969 % (at most 1), 10.5 mV at u_join0 (174.231, 536.316)
+            fail drop/VSS: 1.1266 % (at most 1), 7.89 mV at u_join0 (174.231, 535.932)
+    FAIL  drc          3 of 4 items passed
+            fail rule/M6.AUX.3: 16 of 'M6 may not bend' at (20.00, 280.67) in kmb_top, (20.10, 280.67) in kmb_top, (22.16, 280.67) in kmb_top and 13 more
+    PASS  levels       1 of 1 items passed       kmb_join: build/signoff/kmb_join.full4/report.json says PASS
+
+Figures::
+
+    bench_chunk_cycles=3842 synth_cells=60383 cell_area_um2=13158 wire_length_um=9.3285e+05 power_mw=416.72 setup_slack_ns=0.011813 hold_slack_ns=0.006129 timed_endpoints=74686 exceptions=19 excepted_endpoints=102
+
+Causes:
+
+* ``exceptions``: with the bypass kept as one cell, the three false paths to the clock-gate enables, the partitions' ``core_rst_n`` pins and the outputs, written for the consensus term, match nothing. Removing them (and keeping the one to register data pins, which takes the recovery of the synchronizer's clearing flops off the timer) changed the synthesized netlist from 60,383 to 60,594 cells. Removing all four gave 63,808 cells, with the spare cells at 3.24% of the area, over 3%.
+* ``drc``: the SRAM grid's M5 straps end 0.2 um past each SRAM's edge, inside the core M6 strap that runs through the 0.96 um gap between two SRAMs of a column (280.380 to 280.668 um), and the M5-M6 vias there bend that strap. A grid reaching 0.6 um past the top and bottom edges, so that the straps of the two SRAMs meet across the gap, was tried together with the three-line constraint change above (build/kmb_top_s). That layout met placement (``egress_tready`` +83.4 ps) and routed clean, but the first timing repair's reroute left 46 markers beside ``u_join0``'s broadcast pins (x 70 to 73 um, y 453 to 460 um), which two further calls of the router did not clear. Both changes were taken back, and the layout that main builds is the one judged here (a rebuild gave a DEF identical to the judged one).
+* ``ir``: the drop is read at one node of each partition (its centre, on M1), where sign-off applies the partition's whole power from its own run, 84.6 mW; every other node of the top is within 0.29%. The first run passed ``ir`` because no run of the partition's own had judged that GDS, so no partition power was added. The router's own analyzer, run by hand on the same routed top with the kit's resistances and only the SRAMs' 6 mW and the partitions' 84.6 mW each, reads 0.97 mV at the same nodes, against sign-off's 10.5 mV. The cause of the difference was not found, and the grid was not changed for it; the item is open.

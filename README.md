@@ -4,7 +4,9 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-This is revision A. It is **not signed off**. The partition is routed to GDS with its views and has had two whole sign-off runs, the second failing only its clock check. The top is routed to GDS on the partition's views and has had one whole sign-off run. See [Status](#status).
+This is revision A. It is **not signed off** as a whole. The partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb). The top is routed to GDS on the partition's views; its second whole sign-off run (commit cdfdcae) passed 26 checks and failed `ir`, `drc` and `exceptions`. See [Status](#status).
+
+The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here.
 
 ## Targets and results
 
@@ -12,40 +14,41 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | bench on RTL, sign-off run 2 of the partition (commit 4c85ff7) and bench runs up to 08ece9a |
-| Core clock, partition, setup at SS with 5% OCV | WNS >= 0 at 909 ps | sign-off +14.1 ps (run 2); flow +6.8 ps after the clock fix | `runs/join-signoff.rst`; partition flow, f9e162c |
-| Core clock, partition, hold at FF | WNS >= 0 | sign-off +6.8 ps (run 2); flow +6.2 ps after the clock fix | as above |
-| Partition clock edges and port registers | sign-off's clock check | **fails**: 59.9 ps of port skew against 45.45 (edges now 35.3 ps at SS) | `signoff run --only clocks,slack`, f9e162c |
-| Core clock, top, setup at SS | WNS >= 0 at 909 ps | **-27.5 ps** in sign-off (116 endpoints); flow's routed report -6.9 ps (placed +46.4, after the tree -46.6, global route -70.7) | sign-off run 1 of the top and top flow, 66b88ab (`runs/top-signoff.rst`, `runs/top-floorplan.rst`) |
-| Core clock, top, hold at SS and FF | WNS >= 0 | +10.9 ps SS, +4.4 ps FF routed | top flow, 66b88ab |
-| Top router markers | none | **4** (M4 spacing at pins where two run SRAMs abut) | top flow, 66b88ab |
-| `egress_tready` to the output registers | 291 ps after the 591 ps budget | met at placement (+57.2 ps); part of the routed figures above | top flow |
+| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | bench in sign-off, partition run 4 (b5601fb) and top run 2 (cdfdcae) |
+| Core clock, partition, setup at SS with 5% OCV | WNS >= 0 at 909 ps | +14.6 ps | partition sign-off run 4, b5601fb (`runs/join-signoff.rst`) |
+| Core clock, partition, hold at FF | WNS >= 0 | +5.6 ps | as above |
+| Partition clock edges and port registers | sign-off's clock check | passed: port registers within 23.6 ps of the mean (45.45 allowed), clock pin slew 34.2 ps at TT (60 allowed) | as above |
+| Core clock, top, setup at SS | WNS >= 0 at 909 ps | +11.8 ps in sign-off; flow's routed report +10.8 ps | top sign-off run 2 and top flow, cdfdcae (`runs/top-signoff.rst`, `runs/top-closure.rst`) |
+| Core clock, top, hold at SS and FF | WNS >= 0 | +6.1 ps (FF) in sign-off; flow +23.6 ps SS, +7.3 ps FF | as above |
+| Top clock edges and port registers | sign-off's clock check | passed: port registers within 36.2 ps of the mean at SS (45.45 allowed), clock pin slew 44.8 ps at TT | as above |
+| Top router markers | none | 0 | top flow and sign-off `routing`, cdfdcae |
+| Top DRC | no class beyond a stock block's | **16 markers of M6.AUX.3** (M6 may not bend) between two SRAMs of a column | top sign-off run 2, cdfdcae |
+| `egress_tready` to the output registers | 291 ps after the 591 ps budget | met (part of the setup figures above) | as above |
 | Partition starting utilization | 58% | 57.9% | partition flow |
-| Outline | 2:1, twice as tall as wide | 323.19 x 646.38 um | top flow, 6779b36 |
+| Outline | 2:1, twice as tall as wide | 323.19 x 646.38 um | top flow |
 | Channels between partitions | at most 10 um | 8.004 um | top flow |
 | Pin sides, layers | ingest and AHB-Lite west, egress east; partition M1-M6, top M1-M7 | as specified | floorplan check, both levels |
-| SLVT share | at most 25% of instances | partition 3.0%, top 2.3% | placed reports |
-| Static IR drop | 1% per rail at each level, 2% in all | partition 0.21% / 0.22% (sign-off run 2); top 0.43% / 0.44% (placement estimate) | sign-off; top flow |
-| Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.35%, 19.9 um; top 2.97%, 40.8 um | placed reports |
-| Coverage | 90% lines and branches | top 100% / 100% with one written exclusion; partition 99.26% / 99.21% (run 2) | `make coverage`, 2c2eeac; sign-off run 2 |
-| Mutants | sign-off's bars | top 29 of 30 (control 18 of 20), partition 29 of 30 (control 16 of 20) | `doc/verification.rst` |
-| Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | sign-off run 2 |
-| Top size (estimate) | about 35,000 instances | 61,177 synthesized standard cells | top synthesis |
+| SLVT share | at most 25% of instances | partition 6.4%, top 8.3% of routed instances | floorplan check, b5601fb and cdfdcae |
+| Static IR drop | 1% per rail at each level, 2% in all | partition 0.24% / 0.24% (sign-off run 4); top **1.50% / 1.13%** in sign-off, at one node of each partition | sign-off; see Status |
+| Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.15% and **77.7 um** routed (2.51%, 40.9 um placed) | floorplan check on the routed levels, b5601fb and cdfdcae |
+| Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 2) | sign-off |
+| Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 28 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
+| Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | sign-off run 4 |
+| Top size (estimate) | about 35,000 instances | 60,383 synthesized standard cells | top synthesis, cdfdcae |
 
 ## Status
 
-The RTL is frozen from commit 08ece9a, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization.
+The RTL is frozen from commit 08ece9a, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section).
 
-Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, and the project's own floorplan, reset, scan, equivalence and target checks. The partition passed 26 of 27 checks in its second whole sign-off run (`runs/join-signoff.rst`); the top's equivalence with its RTL is proved (`tools/equiv_top.rst`).
+Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS with no router marker, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, the project's own floorplan, reset, scan, equivalence and target checks, and the partition's whole sign-off run (SIGNOFF PASS, `runs/join-signoff.rst`).
 
 Open, each with its row in `signoff/pending`:
 
-- The top's first whole sign-off run (`runs/top-signoff.rst`, on commit 66b88ab, 135 minutes) ended FAIL with 22 checks passed, among them lvs, drc (429 of 2,145 windows), ir, power, equiv, rtl, bench, coverage, mutants and gatesim. It failed `structure`, `crossings`, `clocks`, `levels` and `electrical` (the last only on a stale open-item row, since removed), with `routing` and `slack` open. Setup at SS misses by 27.5 ps (116 of 36,981 endpoints: the reset copies into the partitions' `core_rst_n` and `egress_tready` into the output registers), hold is met (+8.3 ps). The egress output registers are clocked 54.6 ps ahead of the mean arrival, against 45.45 ps. `levels` fails because the partition's present GDS has had no whole run of its own.
-- `core_rst_n` reaches 820 clock-gate enables through a consensus term that synthesis adds to the reset synchronizer's test-mode bypass (sign-off's crossing check). Keeping the multiplexer as a kit cell is the fix; it changes the frozen RTL and is not done.
-- The structure check's second drivers on `scan_out[0]` to `[14]` (nets that kept the ports' names) are fixed in the flow's final step since the run (bb4458b): `signoff run --only structure` passes on the layout written again, and no whole run has followed.
-- The routed top keeps 4 router markers (M4 spacing at pins where two run SRAMs abut), and clock buffers in the strips above and below the partition stack lie up to 88.7 um from a spare cluster, against 50 um.
-- The partition fails sign-off's clock check: after its tree was built with sharper edges (35.3 ps at SS, the second run had 72.9 ps at TT against 60), 135 of its 10,852 port registers lie up to 59.9 ps from the mean arrival, against 45.45 ps. The SRAMs' clock pins, hung on the nearest leaves after the tree is built, slow those leaves. The partition's whole run has not been repeated since.
-- Three mutants survive at the top and five in the partition; each is argued to be equivalent in `doc/verification.rst`, none is proved. The bench's runs took 44 s in sign-off's measure on a loaded machine, over the 40 s aim.
+- The top's second whole sign-off run (`runs/top-signoff.rst`, commit cdfdcae, 65 minutes) failed three checks. `ir` reads 1.50% (VDD) and 1.13% (VSS) against 1% at the one node of each partition where it applies the partition's power; the rest of the top is within 0.29%, and the cause of the difference from the router's own analysis (0.97 mV at the same nodes) was not found. `drc` finds 16 bends of an M6 strap where the SRAM grid's straps end inside it, in the gap between two SRAMs of a column. `exceptions` finds three false paths from `core_rst_n` that match nothing since the bypass cells are kept. A fix for the last two was tried, and its layout did not route clean; it was taken back.
+- The project's own checks on this layout (`make checks targets`) pass, flat timing across the hierarchy included (setup +8.6 ps at SS), except spare reach: clock tree buffers in the strips above and below the partition stack lie up to 77.7 um from a spare cell, against 50 um (40.9 um at placement, before the tree).
+- The new layout's bench has no run in test mode, so sign-off's mutant 24 at the top (the test-mode inverter at one reset bypass cell) survives (`doc/verification.rst`).
+
+- In sign-off's own draws, two mutants survive at the top (with two of its control set) and one in the partition (with four of its control set); all but mutant 24 are argued to be equivalent in `doc/verification.rst`, none is proved.
 - Revision B (the ECO, its sign-off configurations and the spare-cell map) is not started.
 
 ## Using it
