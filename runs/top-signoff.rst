@@ -91,5 +91,5 @@ Figures::
 Causes:
 
 * ``exceptions``: with the bypass kept as one cell, the three false paths to the clock-gate enables, the partitions' ``core_rst_n`` pins and the outputs, written for the consensus term, match nothing. Removing them (and keeping the one to register data pins, which takes the recovery of the synchronizer's clearing flops off the timer) changed the synthesized netlist from 60,383 to 60,594 cells. Removing all four gave 63,808 cells, with the spare cells at 3.24% of the area, over 3%.
-* ``drc``: the SRAM grid's M5 straps end 0.2 um past each SRAM's edge, inside the core M6 strap that runs through the 0.96 um gap between two SRAMs of a column (280.380 to 280.668 um), and the M5-M6 vias there bend that strap. A grid reaching 0.6 um past the top and bottom edges, so that the straps of the two SRAMs meet across the gap, was tried together with the three-line constraint change above (build/kmb_top_s). That layout met placement (``egress_tready`` +83.4 ps) and routed clean, but the first timing repair's reroute left 46 markers beside ``u_join0``'s broadcast pins (x 70 to 73 um, y 453 to 460 um), which two further calls of the router did not clear. Both changes were taken back, and the layout that main builds is the one judged here (a rebuild gave a DEF identical to the judged one).
+* ``drc``: the SRAM grid's M5 straps end 0.2 um past each SRAM's edge, inside the core M6 strap that runs through the 0.96 um gap between two SRAMs of a column (280.380 to 280.668 um), and the M5-M6 vias there bend that strap. A grid reaching 0.6 um past the top and bottom edges, so that the straps of the two SRAMs meet across the gap, was tried together with the three-line constraint change above (build/kmb_top_s). That layout met placement (``egress_tready`` +83.4 ps) and routed clean, but the first timing repair's reroute left 46 markers beside ``u_join0``'s broadcast pins (x 70 to 73 um, y 453 to 460 um), which two further calls of the router did not clear. Both changes were taken back, and the layout that main builds is the one judged here (a rebuild gave a DEF identical to the judged one). The longer SRAM grid alone, on the judged netlist (build/kmb_top_p), also moved the placement and the tree: it routed with no marker, but setup at SS ended at -17.3 ps in the flow's report, and it was taken back too.
 * ``ir``: the drop is read at one node of each partition (its centre, on M1), where sign-off applies the partition's whole power from its own run, 84.6 mW; every other node of the top is within 0.29%. The first run passed ``ir`` because no run of the partition's own had judged that GDS, so no partition power was added. The router's own analyzer, run by hand on the same routed top with the kit's resistances and only the SRAMs' 6 mW and the partitions' 84.6 mW each, reads 0.97 mV at the same nodes, against sign-off's 10.5 mV. The cause of the difference was not found, and the grid was not changed for it; the item is open.
