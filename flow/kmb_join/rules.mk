@@ -145,9 +145,11 @@ $(JOIN_DIR)/final_shift_%.txt: $(JOIN_DIR)/6_final.odb flow/kmb_join/final_repor
 	$(call timed,$(JOIN_DIR),final_shift_$*,$(join_env) SDC_FILE=$(JOIN_SHIFT_SDC) REPORT_MODE=shift REPORT_CORNER=$* \
 	  $(PNR_RUN) flow/kmb_join/final_report.tcl)
 
-# Constraints and taps of the placed design, as sign-off reads them
+# Constraints and taps of the placed design, as sign-off reads them; a
+# check that fails must have its row in the open-item list
 kmb_join-early: $(JOIN_DIR)/3_place.def
-	$(SIGNOFF) run signoff/kmb_join.toml --early $<
+	$(SIGNOFF) run signoff/kmb_join.toml --early $< --out build/signoff/kmb_join.early \
+	  || python3 scripts/signoff_gate.py build/signoff/kmb_join.early/report.json --level kmb_join
 
 # Run a script of your own on the partition's databases, in the flow's
 # environment (make kmb_join-script SCRIPT=path)

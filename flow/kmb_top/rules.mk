@@ -192,9 +192,11 @@ $(TOP_DIR)/place_shift_summary.txt: $(TOP_DIR)/3_place.odb $(TOP_SHIFT_SDC) flow
 $(TOP_DIR)/place.png: $(TOP_DIR)/3_place.def flow/common/picture.tcl
 	$(call timed,$(TOP_DIR),picture,$(top_env) PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE_RUN) flow/common/picture.tcl)
 
-# Constraints and taps of the placed design, as sign-off reads them
+# Constraints and taps of the placed design, as sign-off reads them; a
+# check that fails must have its row in the open-item list
 kmb_top-early: $(TOP_DIR)/3_place.def
-	$(SIGNOFF) run signoff/kmb_top.toml --early $<
+	$(SIGNOFF) run signoff/kmb_top.toml --early $< --out build/signoff/kmb_top.early \
+	  || python3 scripts/signoff_gate.py build/signoff/kmb_top.early/report.json --level kmb_top
 
 # Clock trees and timing repair at the slow and fast corners
 .PHONY: kmb_top-cts

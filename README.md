@@ -42,12 +42,11 @@ The RTL is frozen from commit 08ece9a, with the outline of `doc/plan.rst` (secti
 
 Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS with no router marker, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, the project's own floorplan, reset, scan, equivalence and target checks, and the partition's whole sign-off run (SIGNOFF PASS, `runs/join-signoff.rst`).
 
-Open, each with its row in `signoff/pending`:
+Open (each sign-off and target miss has its row in `signoff/pending`):
 
-- The top's second whole sign-off run (`runs/top-signoff.rst`, commit cdfdcae, 65 minutes) failed three checks. `ir` reads 1.50% (VDD) and 1.13% (VSS) against 1% at the one node of each partition where it applies the partition's power; the rest of the top is within 0.29%, and the cause of the difference from the router's own analysis (0.97 mV at the same nodes) was not found. `drc` finds 16 bends of an M6 strap where the SRAM grid's straps end inside it, in the gap between two SRAMs of a column. `exceptions` finds three false paths from `core_rst_n` that match nothing since the bypass cells are kept. A fix for the last two was tried, and its layout did not route clean; it was taken back.
+- The top's second whole sign-off run (`runs/top-signoff.rst`, commit cdfdcae, 65 minutes) failed three checks. `ir` reads 1.50% (VDD) and 1.13% (VSS) against 1% at the one node of each partition where it applies the partition's power; the rest of the top is within 0.29%, and the cause of the difference from the router's own analysis (0.97 mV at the same nodes) was not found. `drc` finds 16 bends of an M6 strap where the SRAM grid's straps end inside it, in the gap between two SRAMs of a column. `exceptions` finds three false paths from `core_rst_n` that match nothing since the bypass cells are kept. A fix for the last two was tried and did not route clean, and the grid change alone missed setup by 17.3 ps; both were taken back.
 - The project's own checks on this layout (`make checks targets`) pass, flat timing across the hierarchy included (setup +8.6 ps at SS), except spare reach: clock tree buffers in the strips above and below the partition stack lie up to 77.7 um from a spare cell, against 50 um (40.9 um at placement, before the tree).
-- The new layout's bench has no run in test mode, so sign-off's mutant 24 at the top (the test-mode inverter at one reset bypass cell) survives (`doc/verification.rst`).
-
+- The bench has no run in test mode, so sign-off's mutant 24 at the top (the test-mode inverter at one reset bypass cell) survives (`doc/verification.rst`).
 - In sign-off's own draws, two mutants survive at the top (with two of its control set) and one in the partition (with four of its control set); all but mutant 24 are argued to be equivalent in `doc/verification.rst`, none is proved.
 - Revision B (the ECO, its sign-off configurations and the spare-cell map) is not started.
 
@@ -61,7 +60,7 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 | `make coverage`, `make mutants` | Sign-off's coverage and mutant checks at both levels |
 | `make kmb_join` | The partition from synthesis to GDS, views and routed timing |
 | `make kmb_top` | The top from synthesis through detailed routing to GDS and routed timing, on the partition's views |
-| `make kmb_join-early`, `make kmb_top-early` | Sign-off's early check of a placed level |
+| `make kmb_join-early`, `make kmb_top-early` | Sign-off's early check of a placed level, each failed check held to `signoff/pending` by `scripts/signoff_gate.py` (bad-input tests: `tests/gate/run_tests.sh`) |
 | `make check-scan check-reset check-floorplan check-equiv` | The project's own checks: scan shift, four-state reset, floorplan and scan targets, equivalence |
 | `make targets`, `make test-targets` | The targets that sign-off leaves to the project (flat timing, clock insertion and port registers, SLVT share, utilization, channels, pins, spares, IR-drop split) and their bad-input tests |
 | `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, and the project's own checks; outside CI |
