@@ -42,6 +42,8 @@ The RTL is frozen from commit 08ece9a, with the outline of `doc/plan.rst` (secti
 
 Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS with no router marker, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, the project's own floorplan, reset, scan, equivalence and target checks, and the partition's whole sign-off run (SIGNOFF PASS, `runs/join-signoff.rst`).
 
+`.ci/run` on a clean clone of commit 677c33a, with an empty HOME, took 39 minutes and passed 14 of its 15 steps; the routed top's DEF came out identical to the one that sign-off's run 2 judged. The one failure, the top's early check stopping on the listed exceptions item, is mended in commit 127f5f7, whose early checks and gate tests passed in the same clone; the whole of `.ci/run` has not been repeated on it.
+
 Open (each sign-off and target miss has its row in `signoff/pending`):
 
 - The top's second whole sign-off run (`runs/top-signoff.rst`, commit cdfdcae, 65 minutes) failed three checks. `ir` reads 1.50% (VDD) and 1.13% (VSS) against 1% at the one node of each partition where it applies the partition's power; the rest of the top is within 0.29%, and the cause of the difference from the router's own analysis (0.97 mV at the same nodes) was not found. `drc` finds 16 bends of an M6 strap where the SRAM grid's straps end inside it, in the gap between two SRAMs of a column. `exceptions` finds three false paths from `core_rst_n` that match nothing since the bypass cells are kept. A fix for the last two was tried and did not route clean, and the grid change alone missed setup by 17.3 ps; both were taken back.
