@@ -1,5 +1,6 @@
 # Top level GDS with the partitions merged
 
+import os
 import re
 
 import pya
@@ -23,11 +24,35 @@ for path in gds_files.split():
 
 # Read the partition's GDS last, overwriting its empty cell. Its standard
 # cells come from the same kit files, so overwriting them changes nothing.
+# Its other cells, the vias that its own router and grid generator made,
+# may share a name with a via of the top whose layers differ (the grid
+# generator names a via by its cut array, not by its enclosures), so they
+# take the partition's name as a prefix first: overwritten, the top's via
+# would take the partition's enclosures.
+# The kit's cells, the SRAM's and the partition's own cell keep their names.
+shared_cells = {cell.name for cell in layout.each_cell() if not cell.name.startswith("VIA")}
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in block_gds_files.split():
-    layout.read(path, merge)
-    print(f"gds: merged {path} over its cell")
+    block = pya.Layout()
+    block.read(path)
+    # The block's own cell is the top cell that the DEF left empty
+    owners = [cell for cell in block.top_cells()
+              if not cell.is_empty() and layout.has_cell(cell.name) and layout.cell(cell.name).is_empty()]
+    if len(owners) != 1:
+        raise RuntimeError(f"gds: {path} has {len(owners)} top cells that fill an empty cell of the top, not one")
+    block_top = owners[0]
+    renamed = 0
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or cell.name in shared_cells:
+            continue
+        cell.name = f"{block_top.name}_{cell.name}"
+        renamed += 1
+    prefixed = f"{out_file}.{block_top.name}.gds"
+    block.write(prefixed)
+    layout.read(prefixed, merge)
+    os.remove(prefixed)
+    print(f"gds: merged {path} over its cell, {renamed} of its own cells renamed with its name")
 
 # Drop the kit's cells that the design does not use, which stand as top
 # cells of their own
