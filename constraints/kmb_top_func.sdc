@@ -71,9 +71,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 set_input_delay {*}$fabric -max 1250 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
-# Core reset, asynchronous. It reaches only the clearing flops of the reset
-# synchronizer, which resolve its release, so its paths are bounded to one
-# core period instead of timed against the clock, and take no hold check.
+# Core reset, asynchronous. It reaches the clearing flops of the reset
+# synchronizer, which resolve its release, and the test inputs of the
+# synchronizer's bypass cells, so its paths are bounded to one core period
+# instead of timed against the clock, and take no hold check.
 # The zero input delay only anchors the port to the core clock's edge at
 # the pin, not at the registers' mean arrival, because the bound ignores
 # clock latency and would otherwise lose the whole insertion delay.
@@ -81,14 +82,14 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# In functional mode the bypass multiplexer of the reset synchronizer
-# selects the synchronizer, so core_rst_n reaches no data pin, no clock
-# gate and no output. Synthesis builds that multiplexer with a redundant
-# consensus term, through which the timer still finds a path from the port.
+# The port's release at the clearing flops' asynchronous pins, which
+# all_registers -data_pins includes with their recovery checks, is
+# resolved by the synchronizer's stages, so no recovery check is taken
+# from the port. In functional mode test_mode holds the bypass cell of
+# each copy of the synchronizer, whose test input is the only other load
+# of the port: it ends there, at the bound above, and reaches no clock-
+# gate enable, partition pin or output, so no exception names those.
 set_false_path -setup -from [get_ports core_rst_n] -to [all_registers -data_pins]
-set_false_path -setup -from [get_ports core_rst_n] -to [get_pins *u_icg/ENA]
-set_false_path -setup -from [get_ports core_rst_n] -to [get_pins u_join*/core_rst_n]
-set_false_path -setup -from [get_ports core_rst_n] -to [all_outputs]
 
 # Scan chains, 50% of the period of their own clock. Chain 15 holds the
 # fabric-domain flops, the other chains the core-domain flops.
