@@ -1,15 +1,15 @@
-# Top level: take out the hold buffers on egress_tready's buffer tree that
-# the fast corner no longer needs, on the repaired routed design.
+# Top level: take out the hold buffers in egress_tready's fanout that the
+# fast corner no longer needs, on the repaired routed design.
 #
 # egress_tready has 291 ps to reach the output registers' enables at SS,
-# and it carries hold buffers that the fast-corner repair put on its tree:
+# and it carries hold buffers that the fast-corner repair put on its paths:
 # the output registers are clocked later than the mean arrival at FF and
 # earlier at SS, so the same port needs delay at one corner and speed at
 # the other. Repairs that came after at SS resized the logic behind the
 # buffers, and some now only cost setup. A buffer is taken out where the
-# hold slack through it and through the buffers before and behind it, all
-# measured before any change, stays above the ECO's hold margin once its
-# delay is taken off.
+# hold slack of each endpoint behind it, measured before any change, stays
+# above the ECO's hold margin once its delay and those of the buffers
+# already taken out before that endpoint are taken off.
 
 source flow/common/setup.tcl
 source flow/common/report_placed.tcl
@@ -67,98 +67,79 @@ proc hold_path_delay {name} {
   error "no hold path through $name/Y"
 }
 
-# The buffers of the port's tree, found from the port through buffers
-# alone, each with the buffer that drives it
-set port [$block findBTerm egress_tready]
-if {$port eq "NULL"} {
-  error "no port egress_tready"
-}
-set parent [dict create]
-set order {}
-set nets [list [list [$port getNet] ""]]
-while {[llength $nets]} {
-  set next {}
-  foreach entry $nets {
-    lassign $entry net driver
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      dict set parent [$inst getName] $driver
-      lappend order [$inst getName]
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        lappend next [list $out [$inst getName]]
-      }
-    }
-  }
-  set nets $next
-}
-
-# The hold buffers among them, with the worst hold slack through each and
-# its delay on that path, measured before anything changes
+# The hold buffers in the port's fanout, up to the registers, with the
+# worst hold slack through each and its delay on that path, measured
+# before anything changes
 set holds {}
-foreach name $order {
+foreach cell [get_fanout -from [get_ports egress_tready] -flat -only_cells] {
+  set name [get_full_name $cell]
   if {[string match hold* $name]} {
-    set out_net [[[$block findInst $name] findITerm Y] getNet]
-    dict set slack $name [hold_slack_through [load_pin_names $out_net]]
-    dict set delay $name [hold_path_delay $name]
     lappend holds $name
   }
 }
-puts [format "$level: %d buffers on egress_tready's tree, %d of them hold buffers" [llength $order] [llength $holds]]
 if {![llength $holds]} {
-  error "no hold buffer on egress_tready's tree: nothing for this stage to judge"
+  error "no hold buffer in egress_tready's fanout: nothing for this stage to judge"
 }
-
-# The hold buffers before and behind one, on the tree
-proc related {name} {
-  global parent holds
-  set found [list $name]
-  set up [dict get $parent $name]
-  while {$up ne ""} {
-    lappend found $up
-    set up [dict get $parent $up]
-  }
-  foreach other $holds {
-    set up [dict get $parent $other]
-    while {$up ne ""} {
-      if {$up eq $name} {
-        lappend found $other
-        break
-      }
-      set up [dict get $parent $up]
+set below [dict create]
+set ends [dict create]
+set end_slack [dict create]
+foreach name $holds {
+  set out_net [[[$block findInst $name] findITerm Y] getNet]
+  dict set slack $name [hold_slack_through [load_pin_names $out_net]]
+  dict set delay $name [hold_path_delay $name]
+  set reached {}
+  foreach cell [get_fanout -from [get_pins $name/Y] -flat -only_cells] {
+    set other [get_full_name $cell]
+    if {$other ne $name && [lsearch -exact $holds $other] >= 0} {
+      lappend reached $other
     }
   }
-  return [lsearch -all -inline -glob [lsort -unique $found] hold*]
+  dict set below $name $reached
+  set pins {}
+  foreach pin [get_fanout -from [get_pins $name/Y] -flat -endpoints_only] {
+    set end [get_full_name $pin]
+    set end_hold [get_property $pin slack_min]
+    if {$end_hold eq "" || $end_hold > 1e6} continue
+    dict set end_slack $end $end_hold
+    lappend pins $end
+  }
+  if {![llength $pins]} {
+    error "no timed endpoint behind $name"
+  }
+  dict set ends $name $pins
 }
+puts [format "$level: %d hold buffers in egress_tready's fanout, before %d endpoints" \
+  [llength $holds] [dict size $end_slack]]
 
-# Take out the deepest first. Every path through a buffer also runs
-# through the buffers before it on the tree, and every path through those
-# behind it runs through it, so taking it out costs each of them at most
-# its delay. A buffer goes only where each of them keeps the ECO's hold
-# margin after all that has gone.
+# Take out the deepest first: those with the fewest hold buffers behind
+# them. Taking one out makes each endpoint behind it earlier by at most
+# its delay, so each endpoint is charged the delays of all the buffers
+# taken out before it, and a buffer goes only where every endpoint behind
+# it keeps the ECO's hold margin after all that has gone.
 set spent [dict create]
-foreach name $holds {
-  dict set spent $name 0.0
+dict for {end value} $end_slack {
+  dict set spent $end 0.0
 }
 set removed {}
-foreach name [lreverse $holds] {
+set deepest_first [lsort -command {apply {{x y} {
+  global below
+  expr {[llength [dict get $below $x]] - [llength [dict get $below $y]]}
+}}} $holds]
+foreach name $deepest_first {
   set cost [dict get $delay $name]
-  set fits 1
-  foreach other [related $name] {
-    if {[dict get $slack $other] - [dict get $spent $other] - $cost < $hold_margin} {
-      set fits 0
-    }
+  set worst 1e9
+  foreach end [dict get $ends $name] {
+    set worst [expr {min($worst, [dict get $end_slack $end] - [dict get $spent $end])}]
   }
-  if {!$fits} {
-    puts [format "$level: kept %s, hold %.1f ps through it, its delay %.1f ps" $name [dict get $slack $name] $cost]
+  if {$worst - $cost < $hold_margin} {
+    puts [format "$level: kept %s, hold %.1f ps behind it, its delay %.1f ps" $name $worst $cost]
     continue
   }
-  foreach other [related $name] {
-    dict set spent $other [expr {[dict get $spent $other] + $cost}]
+  foreach end [dict get $ends $name] {
+    dict set spent $end [expr {[dict get $spent $end] + $cost}]
   }
   lappend removed $name
-  puts [format "$level: taking out %s, hold %.1f ps through it, its delay %.1f ps" $name [dict get $slack $name] $cost]
+  puts [format "$level: taking out %s, hold %.1f ps behind it, its delay %.1f ps" $name $worst $cost]
 }
 
 global_route -start_incremental
