@@ -1030,6 +1030,18 @@ module kmb_tb;
     core_reset_request = 1'b1;
     wait (core_reset_request == 1'b0);
     wait (core_cycle >= reset_rise_cycle + 6);
+
+    // Then a reset of one cycle in test mode, in mid-traffic, which every
+    // copy of the reset must take at that one edge: a copy that followed
+    // the synchronizer would miss it and leave its partition's pairs of
+    // the dropped chunk to come out after the reset
+    for (int k = 0; k < 2; k++) send(spread_chunk($sformatf("test_mode_short_%0d", k), 400));
+    wait (received_beats > 10);
+    core_step(2);
+    core_reset_length = 1;
+    core_reset_request = 1'b1;
+    wait (core_reset_request == 1'b0);
+    wait (core_cycle >= reset_rise_cycle + 6);
     core_step();
     test_mode <= 1'b0;
     send(spread_chunk("after_test_mode", 300));
