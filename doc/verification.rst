@@ -204,12 +204,12 @@ Every other survivor passes all eleven runs, and each is explained below. At the
      - Compaction columns 4 and 11 are written in every cycle (``kmb_join_compact``, ``column_take``)
      - The write reaches only the twelve slots from the write pointer on. The hold stops the windows once the buffer would pass its hold level of 52 slots, with at most two windows of hits still on their way, so the buffer holds no more than about 80 of its 132 slots. Those twelve slots therefore never hold a couple that waits to be read, and each is written again before its beat is read. A trial run, not kept in the bench, that held ``egress_tready`` low through a wall and so filled the compaction buffer to its hold did not catch either mutant.
 
-Sign-off's whole runs on the present layouts drew their own mutants: the partition's run 4 (commit b5601fb) caught 29 of 30 and 16 of 20, with the survivors 30, 90, 92 and 100 above; the top's second run (commit cdfdcae) caught 28 of 30, with 2 more proved equivalent, and 18 of 20, with 1 set aside. Its survivors are 5 (as 6 above, in partition 2), 97 (as 98 above) and 106 (as above), and one new one, 24: the test-mode inverter's output stuck at 1 at the bypass cell of reset copy 5 (``kmb_reset_sync``, ``test_mode_n``). In functional mode ``test_mode`` is low and the inverter's output is 1 anyway. In test mode the mutant lets ``hold_stage2[5]`` through beside ``core_rst_n``, so the copy that resets ``u_join3`` stays out of reset for up to two clocks after ``core_rst_n`` falls. The bench never runs in test mode, so none of its runs can see this; a run that asserts ``core_rst_n`` with ``test_mode`` high and checks the copies at once would. That run is not written.
+Sign-off's whole runs on the present layouts drew their own mutants: the partition's run 4 (commit b5601fb) caught 29 of 30 and 16 of 20, with the survivors 30, 90, 92 and 100 above; the top's second run (commit cdfdcae) caught 28 of 30, with 2 more proved equivalent, and 18 of 20, with 1 set aside. Its survivors are 5 (as 6 above, in partition 2), 97 (as 98 above) and 106 (as above), and one new one, 24: the test-mode inverter's output stuck at 1 at the bypass cell of reset copy 5 (``kmb_reset_sync``, ``test_mode_n``). In functional mode ``test_mode`` is low and the inverter's output is 1 anyway. In test mode the mutant lets ``hold_stage2[5]`` through beside ``core_rst_n``, so the copy that resets ``u_join3`` stays out of reset for up to two clocks after ``core_rst_n`` falls. The bench's only test-mode reset lasted eight cycles, in which the synchronizer catches up within two, so none of its runs could see this. The run ``core_reset`` now adds a one-cycle core reset in test mode, in mid-traffic, after the eight-cycle one (commit 494c302). With the mutation applied by hand to a copy of ``kmb_reset_sync`` (input ``B1`` of copy 5 tied to 1), ``u_join3`` misses that reset and the run fails with 142 pair differences in the next chunk and stray beats after it; the unmutated RTL passes. Sign-off's own mutant run has not yet been repeated on that bench.
 
 Open points
 -----------
 
-- Eight mutants survive in the runs of the table above, three at the top and five at the partition level, and sign-off's own draw on the present top leaves mutant 24, which needs a bench run in test mode. Each is explained above, but none is proved, because sign-off's proof was killed at the top and reached no answer within its time at the partition level. Mutants 98 (top) and 90 (partition) change only when a beat leaves, and no check of the bench can see that, because the specification leaves the timing free within the goal.
+- Eight mutants survive in the runs of the table above, three at the top and five at the partition level, and sign-off's own draw on the top of commit cdfdcae left mutant 24, which the one-cycle test-mode reset of the run ``core_reset`` now catches in a hand-made copy of the mutation. Each is explained above, but none is proved, because sign-off's proof was killed at the top and reached no answer within its time at the partition level. Mutants 98 (top) and 90 (partition) change only when a beat leaves, and no check of the bench can see that, because the specification leaves the timing free within the goal.
 - The bench runs are over sign-off's 40 s guide on a loaded machine. ``signoff run signoff/kmb_top.toml --only lock,design,bench`` on commit cd1c366 measured 44 s for the eleven runs, with the machine's load at 11 to 14 on 15 cores. Its CPU times were 19.7 s for ``workload``, 4.0 s for ``short``, 3.8 s for ``sparse``, 3.4 s for ``repeat`` and 2.5 s or less for each of the other seven. The backlog check of ``sparse`` costs about 3 s of this, mostly in its 6,000-cycle stall. A smaller backlog chunk with a shorter stall would save about 1 s.
 - Revision B is not run. The bench takes ``+revision=B``, but no sign-off configuration of revision B exists yet, so its walk with equal maxima, ``STATUS.overflow`` and the resets of design review finding R9 are untested.
 - Coverage counts the RTL only as the bench reaches it in place. The partition's ports are driven only in the ways that the top drives them, so behaviour that the top never asks for, such as a broadcast during a join, is neither covered nor checked.
