@@ -234,9 +234,23 @@ $(TOP_DIR)/5_6_trim.odb: $(TOP_DIR)/5_5_eco_slow.odb flow/kmb_top/trim.tcl $(TOP
 	$(call timed,$(TOP_DIR),5_6_trim,$(top_env) TRIM_FROM=5_5_eco_slow TRIM_TO=5_6_trim \
 	  $(PNR_RUN) flow/kmb_top/trim.tcl)
 
+# Spare clusters in the strips above and below the partition stack
+$(TOP_DIR)/5_7_spares.odb: $(TOP_DIR)/5_6_trim.odb flow/kmb_top/strip_spares.tcl flow/kmb_top/procs.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_7_spares,$(top_env) SPARES_FROM=5_6_trim SPARES_TO=5_7_spares \
+	  $(PNR_RUN) flow/kmb_top/strip_spares.tcl)
+
+# Port registers held within 35 ps of the mean clock arrival at SS (the
+# specification's limit is 45.45 ps), by moving a clock pin to a leaf
+# within 40 um
+TOP_PORT_CLOCK_TARGET ?= 35
+TOP_PORT_CLOCK_REACH ?= 40
+$(TOP_DIR)/5_8_port_clocks.odb: $(TOP_DIR)/5_7_spares.odb flow/kmb_top/port_clocks.tcl flow/kmb_top/procs.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_8_port_clocks,$(top_env) PORT_CLOCKS_FROM=5_7_spares PORT_CLOCKS_TO=5_8_port_clocks \
+	  PORT_CLOCK_TARGET=$(TOP_PORT_CLOCK_TARGET) PORT_CLOCK_REACH=$(TOP_PORT_CLOCK_REACH) $(PNR_RUN) flow/kmb_top/port_clocks.tcl)
+
 # Final database, DEF and netlist, from the routed database or from the
 # repair on it (TOP_FINAL_FROM = 5_2_route)
-TOP_FINAL_FROM ?= 5_6_trim
+TOP_FINAL_FROM ?= 5_8_port_clocks
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/kmb_top/final.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),6_final,$(top_env) FINAL_FROM=$(TOP_FINAL_FROM) $(PNR_RUN) flow/kmb_top/final.tcl)
 
