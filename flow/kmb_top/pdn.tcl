@@ -54,11 +54,14 @@ proc define_grids {m7_offset} {
 # at the partition's centre: the current enters each of the partition's
 # M6 supply straps where it crosses the centre line and flows along the
 # strap to the nearest M7 straps. With the M7 pair 2.7 um off that line,
-# 121 mA a partition dropped 10.5 mV (1.5%) there. So one VDD and VSS pair
-# is centred on the partitions' centre line, each strap 0.512 um from it.
-# The grid generator places the first pair at an origin of its own, so a
-# first grid at offset zero finds that origin, and the grid is then built
-# again at the offset that centres the pair.
+# 121 mA a partition dropped 10.5 mV (1.5%) there. So the VDD strap of one
+# pair is put 0.512 um west of the line (its centre at the line less half
+# a strap and half the gap). The generator lays each pair's VSS strap
+# west of its VDD strap, so that VSS strap stands 1.536 um from the line;
+# the stage centre_strap.tcl adds a VSS strap 0.512 um east of the line on
+# the routed design. The grid generator places the first pair at an
+# origin of its own, so a first grid at offset zero finds that origin, and
+# the grid is then built again at the offset that places the VDD strap.
 set block [ord::get_db_block]
 set centres {}
 foreach inst [$block getInsts] {

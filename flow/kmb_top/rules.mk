@@ -248,9 +248,15 @@ $(TOP_DIR)/5_8_port_clocks.odb: $(TOP_DIR)/5_7_spares.odb flow/kmb_top/port_cloc
 	$(call timed,$(TOP_DIR),5_8_port_clocks,$(top_env) PORT_CLOCKS_FROM=5_7_spares PORT_CLOCKS_TO=5_8_port_clocks \
 	  PORT_CLOCK_TARGET=$(TOP_PORT_CLOCK_TARGET) PORT_CLOCK_REACH=$(TOP_PORT_CLOCK_REACH) $(PNR_RUN) flow/kmb_top/port_clocks.tcl)
 
+# A VSS strap on M7 0.512 um from the partitions' centre line, mirroring
+# the VDD strap there
+$(TOP_DIR)/5_9_centre_strap.odb: $(TOP_DIR)/5_8_port_clocks.odb flow/kmb_top/centre_strap.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_9_centre_strap,$(top_env) STRAP_FROM=5_8_port_clocks STRAP_TO=5_9_centre_strap \
+	  $(PNR_RUN) flow/kmb_top/centre_strap.tcl)
+
 # Final database, DEF and netlist, from the routed database or from the
 # repair on it (TOP_FINAL_FROM = 5_2_route)
-TOP_FINAL_FROM ?= 5_8_port_clocks
+TOP_FINAL_FROM ?= 5_9_centre_strap
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/kmb_top/final.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),6_final,$(top_env) FINAL_FROM=$(TOP_FINAL_FROM) $(PNR_RUN) flow/kmb_top/final.tcl)
 
