@@ -13,16 +13,16 @@ kmb_join,synth_cells,53162
 kmb_join,timed_endpoints,57362
 kmb_join,wire_length_um,650229
 kmb_top,bench_chunk_cycles,3842
-kmb_top,cell_area_um2,13157.5
+kmb_top,cell_area_um2,12871.1
 kmb_top,core_area_um2,206121
 kmb_top,die_area_um2,208904
 kmb_top,excepted_endpoints,102
-kmb_top,exceptions,19
-kmb_top,hold_slack_ns,0.006129
+kmb_top,exceptions,16
+kmb_top,hold_slack_ns,0.008372
 kmb_top,max_delays_ns,10.909
 kmb_top,period_ns,0.909
-kmb_top,power_mw,416.724
-kmb_top,setup_slack_ns,0.011813
-kmb_top,synth_cells,60383
+kmb_top,power_mw,416.066
+kmb_top,setup_slack_ns,0.003845
+kmb_top,synth_cells,60584
 kmb_top,timed_endpoints,74686
-kmb_top,wire_length_um,932851
+kmb_top,wire_length_um,924594
