@@ -209,6 +209,7 @@ Sign-off's whole runs on the present layouts drew their own mutants: the partiti
 Open points
 -----------
 
+- The top's fourth whole run (commit 3915f2a) caught 29 of 30, with 2 more proved equivalent, and 18 of 20 of the control draw, with 1 set aside; mutant 24 is caught there by the run ``core_reset``. Its survivors are 5 and, in the control draw, 97 and 106, all discussed above.
 - Eight mutants survive in the runs of the table above, three at the top and five at the partition level, and sign-off's own draw on the top of commit cdfdcae left mutant 24, which the one-cycle test-mode reset of the run ``core_reset`` now catches in a hand-made copy of the mutation. Each is explained above, but none is proved, because sign-off's proof was killed at the top and reached no answer within its time at the partition level. Mutants 98 (top) and 90 (partition) change only when a beat leaves, and no check of the bench can see that, because the specification leaves the timing free within the goal.
 - The bench runs are over sign-off's 40 s guide on a loaded machine. ``signoff run signoff/kmb_top.toml --only lock,design,bench`` on commit cd1c366 measured 44 s for the eleven runs, with the machine's load at 11 to 14 on 15 cores. Its CPU times were 19.7 s for ``workload``, 4.0 s for ``short``, 3.8 s for ``sparse``, 3.4 s for ``repeat`` and 2.5 s or less for each of the other seven. The backlog check of ``sparse`` costs about 3 s of this, mostly in its 6,000-cycle stall. A smaller backlog chunk with a shorter stall would save about 1 s.
 - Revision B is not run. The bench takes ``+revision=B``, but no sign-off configuration of revision B exists yet, so its walk with equal maxima, ``STATUS.overflow`` and the resets of design review finding R9 are untested.

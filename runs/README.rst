@@ -236,3 +236,43 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 0 router markers; 16 DRC markers (M6.AUX.3)
      - 13,158
      - top-signoff.rst
+   * - kmb_top
+     - de8c200
+     - GDS: new constraints and M7 grid, trim over the port's whole fanout, strip spares, port clocks
+     - +2.8
+     - 0
+     - +22.1 (SS), +6.0 (FF)
+     - 0
+     - 0
+     - 12,871
+     - top-closure.rst
+   * - kmb_top
+     - de8c200
+     - whole sign-off run 3
+     - +3.8 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker; ir 1.07% on VSS
+     - 12,871
+     - top-signoff.rst
+   * - kmb_top
+     - 3915f2a
+     - GDS, VSS strap beside the partitions' centre line
+     - +2.6
+     - 0
+     - +21.9 (SS), +6.0 (FF)
+     - 0
+     - 0
+     - 12,871
+     - top-closure.rst
+   * - kmb_top
+     - 3915f2a
+     - whole sign-off run 4: SIGNOFF PASS
+     - +3.8 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker
+     - 12,871
+     - top-signoff.rst

@@ -148,3 +148,107 @@ A first version of the stage took out all four on an estimate that did not
 see the change (the timer kept the extracted delays of the old nets); the
 final report then read -6.8 ps of hold at FF, and the stage was rewritten
 to decide from the slack and delays measured before any change.
+
+Third closure: the open sign-off items of run 2
+-----------------------------------------------
+
+Run 2 (commit cdfdcae) left ``drc``, ``exceptions`` and ``ir`` open, and
+the project's floorplan check left spare reach open. Each was traced to a
+cause before anything was changed.
+
+* ``drc``, 16 markers of M6.AUX.3 at y = 280.67 um: the layout has the
+  core grid's M5 stub in the SRAM column's gap joined to the M6 strap by
+  ``VIA56_2_2_66_58``, whose M6 enclosure (86 nm) ends flush with the
+  strap's edge. In the GDS the same via stood 4 nm past the edge: the
+  partition's GDS, merged last over its own cell, carries a via cell of the
+  same name with a 90 nm enclosure and overwrote the top's. The merge now
+  gives the partition's own cells the partition's name first (commit
+  1631063). The layout itself did not change for this.
+* ``exceptions``, three false paths from ``core_rst_n`` that match no
+  path: with the bypass kept as one cell per copy, the port ends at the
+  bypass cells' test inputs in functional mode. They were removed (commit
+  c0dea11); synthesis then gives 60,594 cells instead of 60,383.
+* ``ir``, 1.50% (VDD) and 1.13% (VSS) at the centre of each partition:
+  sign-off's analysis applies a partition's power (84.6 mW, about 121 mA)
+  where its M6 supply straps cross the partition's centre line, and the
+  current then runs along each strap to the nearest M7 strap. Its current
+  file shows 2.75 mA in each of the 2.67 um pieces of M6 from x = 174.231
+  to the VDD strap at 176.904 um. The M7 grid is now placed so that a VDD
+  strap's centre stands 0.512 um west of that line (commit f15d430). The
+  grid generator lays each pair's VSS strap west of its VDD strap, which
+  left that pair's VSS strap 1.536 um from the line; the third whole run
+  (below) read 0.51% on VDD and 1.07% on VSS. A stage on the routed
+  design, ``5_9_centre_strap``, then adds a VSS strap 0.512 um east of the
+  line, the mirror image of the VDD strap, with the old strap's 141 V6 vias
+  moved across to it and a supply pin of its own; no signal wire used M7
+  within 0.2 um of it. A trial of the other way, the pair itself centred on
+  the line at the power grid stage (not kept), gave a new layout that ended
+  the routed repair at -52.8 ps of setup at SS.
+* spare reach, 77.7 um on the routed top of cdfdcae: the two clusters the
+  scan stage puts in each strip above and below the partition stack join
+  the front end's group while the column regions stand, and settle at its
+  edge (x = 74.6 um and 274.0 um), so the clock tree's buffers in the
+  strips' middle are far from any spare. Fixing that in the region
+  settling changes the placement; a trial of it (not kept) routed with
+  +1.3 ps of setup at SS but only +3.3 ps of hold at FF. Instead a stage on
+  the routed design, ``5_7_spares`` (commit 9e6987b), adds one cluster at
+  a third and two thirds of the partitions' width in each strip, with
+  every other cell locked and the flops' clock pins tied low. The farthest
+  cell is then 40.8 um from a cluster.
+
+The new netlist and grid gave a new layout. After the three routed ECO
+passes, egress_tready into the output registers was 1.9 ps short of setup
+at SS. The trim stage, which judged only the buffers of the port's buffer
+tree by the worst hold slack through each, took none out: those buffers
+are shared with the endpoints nearest their hold limit, and the hold
+buffers behind the logic, at the registers' data pins, were not looked at.
+It now takes every hold buffer in the port's fanout, deepest first, and
+charges each endpoint behind a buffer the delays of all buffers taken out
+before it (commit dae3409): 56 of 106 went.
+
+A sign-off run of the timing checks alone on that layout (``--only timing``,
+folder ``top_t4``, not kept) read setup +3.8 ps at SS and hold +8.4 ps at FF,
+passed ``exceptions`` but for the pending row, and failed the port skew of
+one register: ``u_front.u_ingest.chunk_start`` 51.7 ps after the mean at SS
+(562.1 ps), against 45.45. The flow read the same register 42.7 ps from its
+mean of 548.0 ps. Sign-off reads the kit's clock gate with the condition of
+its clock arc taken out, so its gated branches, and with them the mean,
+come out differently. The stage ``5_8_port_clocks`` (commit 9e6987b) moves
+each port register farther than 35 ps from the flow's mean onto the
+ungated leaf within 40 um whose arrival is nearest the mean and routes the
+two nets again; it moved ``chunk_start`` from ``clknet_leaf_125_core_clk``
+to ``clknet_leaf_130_core_clk`` (12.2 ps from the mean).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (commit de8c200)
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Router markers
+   * - after the last ECO pass (5_5_eco_slow)
+     - -1.9
+     - +23.3
+     - +8.5
+     - 0
+   * - after the trim (5_6_trim)
+     - +2.8
+     - +22.1
+     - +6.0
+     - 0
+   * - after the strip spares (5_7_spares)
+     - +2.8
+     - +22.1
+     - +6.0
+     - 0
+   * - after the port clocks (5_8_port_clocks), final report
+     - +2.8
+     - +22.1
+     - +6.0
+     - 0
+
+The farthest port register from the mean is then 31.4 ps at SS
+(``u_egress.u_output.g_group[6].g_plain.group_skid_valid``) in the flow.
+The flow was run a second time from the scan stage on, with the same
+scripts, and gave the same figures at every stage.

@@ -1,5 +1,8 @@
-Top sign-off: first whole run
-=============================
+Top sign-off runs
+=================
+
+First whole run
+---------------
 
 One whole ``signoff run signoff/kmb_top.toml --record`` was made on the routed top of commit 66b88ab (build/signoff/kmb_top.full), on 6 cores, with the partitions as their views and GDS from commit f9e162c.
 
@@ -93,3 +96,89 @@ Causes:
 * ``exceptions``: with the bypass kept as one cell, the three false paths to the clock-gate enables, the partitions' ``core_rst_n`` pins and the outputs, written for the consensus term, match nothing. Removing them (and keeping the one to register data pins, which takes the recovery of the synchronizer's clearing flops off the timer) changed the synthesized netlist from 60,383 to 60,594 cells. Removing all four gave 63,808 cells, with the spare cells at 3.24% of the area, over 3%.
 * ``drc``: the SRAM grid's M5 straps end 0.2 um past each SRAM's edge, inside the core M6 strap that runs through the 0.96 um gap between two SRAMs of a column (280.380 to 280.668 um), and the M5-M6 vias there bend that strap. A grid reaching 0.6 um past the top and bottom edges, so that the straps of the two SRAMs meet across the gap, was tried together with the three-line constraint change above (build/kmb_top_s). That layout met placement (``egress_tready`` +83.4 ps) and routed clean, but the first timing repair's reroute left 46 markers beside ``u_join0``'s broadcast pins (x 70 to 73 um, y 453 to 460 um), which two further calls of the router did not clear. Both changes were taken back, and the layout that main builds is the one judged here (a rebuild gave a DEF identical to the judged one). The longer SRAM grid alone, on the judged netlist (build/kmb_top_p), also moved the placement and the tree: it routed with no marker, but setup at SS ended at -17.3 ps in the flow's report, and it was taken back too.
 * ``ir``: the drop is read at one node of each partition (its centre, on M1), where sign-off applies the partition's whole power from its own run, 84.6 mW; every other node of the top is within 0.29%. The first run passed ``ir`` because no run of the partition's own had judged that GDS, so no partition power was added. The router's own analyzer, run by hand on the same routed top with the kit's resistances and only the SRAMs' 6 mW and the partitions' 84.6 mW each, reads 0.97 mV at the same nodes, against sign-off's 10.5 mV. The cause of the difference was not found, and the grid was not changed for it; the item is open.
+
+Third whole run
+---------------
+
+The third whole run (build/signoff/kmb_top.full3, 6 cores, 67 minutes) judged the routed top of commit de8c200: the new constraints, M7 grid, trim, strip spares and port clocks of ``runs/top-closure.rst``, on the same partition. A first attempt on 8 cores ended after 9 minutes when the machine ran out of memory (47 GB) and the sign-off process itself was stopped; the run on 6 cores peaked at 46.7 GB, when the mutant proof's Yosys reached 23 GB and was stopped, as in run 2. It ended::
+
+    SIGNOFF FAIL kmb_top (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+``drc``, ``exceptions`` and ``clocks`` now pass. Excerpts::
+
+    PASS  slack        42 of 42 items passed     setup +3.8 ps at SS (egress_tready into u_egress.u_output.g_group[8].main_q[20]); hold +8.4 ps at FF
+    PASS  clocks       16 of 16 items passed     port registers within 33.6 ps of the mean at SS (45.45 allowed); clock pin slew 45.8 ps at TT (60)
+    PASS  exceptions   3 of 3 items passed       16 exceptions, each matching a path
+    PASS  drc          3 of 3 items passed       429 of 2,145 windows; no marker outside the 15 rules that stock blocks break too
+    PASS  mutants      2 of 2 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 1.0749 % (at most 1), 7.52 mV at u_join0 (174.231, 535.932)
+    FAIL  record       14 of 16 items passed
+            fail cell_area_um2: 12871, recorded as 13158 (within 263)
+            fail exceptions: 16, recorded as 19 (within 0.02)
+
+VDD read 0.51%. The grid generator lays each pair's VSS strap west of its VDD strap, so the VSS strap of the pair nearest the partitions' centre line stood 1.536 um from it, and its current file shows 3.25 mA in each 1.536 um piece of a partition's M6 VSS straps. ``record`` fails because this run was made without ``--record``: the new figures differ from run 2's by more than the allowed change. The stage ``5_9_centre_strap`` followed (commit 3915f2a).
+
+Fourth whole run: SIGNOFF PASS
+------------------------------
+
+The fourth whole run (``signoff run signoff/kmb_top.toml -j 6 --record``, build/signoff/kmb_top.full4, 70 minutes) judged the routed top of commit 3915f2a, which adds the VSS strap beside the partitions' centre line to the layout of run 3, on the partition of commit b5601fb, whose own run 4 passed. It ended::
+
+    SIGNOFF PASS kmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks, in the order they ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 113 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  crossings    7 of 7 items passed, 137 s
+    PASS  parasitics   3 of 3 items passed, 428 s
+    PASS  electrical   13 of 13 items passed, 429 s
+    PASS  slack        42 of 42 items passed, 434 s
+    PASS  corners      11 of 11 items passed, 446 s
+    PASS  bench        15 of 15 items passed, 529 s
+    PASS  macros       11 of 11 items passed, 604 s
+    PASS  coverage     4 of 4 items passed, 611 s
+    PASS  lvs          7 of 7 items passed, 754 s
+    PASS  power        4 of 4 items passed, 1131 s
+    PASS  rtl          6 of 6 items passed, 1138 s
+    PASS  exceptions   3 of 3 items passed, 1381 s
+    PASS  clocks       16 of 16 items passed, 1381 s
+    PASS  constrained  19 of 19 items passed, 1381 s
+    PASS  sdc          21 of 21 items passed, 1381 s
+    PASS  gatesim      22 of 22 items passed, 1551 s
+    PASS  ir           2 of 2 items passed, 1676 s
+    PASS  routing      6 of 6 items passed, 1964 s
+    PASS  mutants      2 of 2 items passed, 2826 s
+    PASS  drc          3 of 3 items passed, 3708 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+Excerpts::
+
+    slack   setup/func/SS    +3.845 ps, egress_tready to u_egress.u_output.g_group[8].main_q[20]
+    slack   hold/func/FF     +8.372 ps, u_egress.u_output.g_group[1].main_q[16] to u_egress.u_output.g_group[1].skid_q[4] (scan input)
+    slack   hold/func/SS     +23.482 ps
+    clocks  port_skew/func/SS/core_clk  33.6 ps (at most 45.45), u_egress.u_output.g_group[6].g_plain.group_skid_valid at 528.5 ps, mean 562.1 ps; 0 of 420 over
+    ir      drop/VDD         0.510 % (at most 1), 3.57 mV at u_join0 (174.231, 536.316)
+    ir      drop/VSS         0.391 % (at most 1), 2.74 mV at u_join0 (174.231, 535.932)
+    drc     deck             258 rules on 429 of the die's 2,145 windows; no marker outside the 15 rules that stock blocks break too
+    coverage lines           100 % (1098 of 1098); branches 100 %, with the one written exclusion
+    mutants all              29 of 30 caught (2 others proved equivalent); control 18 of 20 (1 set aside)
+
+Mutant 24 (the test-mode inverter's output stuck at 1 at reset copy 5's bypass cell), which survived run 2, is caught by the run ``core_reset`` with its new one-cycle test-mode reset. The survivors are 5 (``u_join2.u_ctrl.state[0]`` stuck at 0 in ``state == IDLE``) and, in the control draw, 97 (``kmb_merge_node``), both argued in ``doc/verification.rst``; the mutant proof's Yosys was stopped for memory, so neither is proved.
+
+Figures (``--record``, in runs/signoff.csv)::
+
+    bench_chunk_cycles=3842 synth_cells=60584 die_area_um2=2.089e+05 core_area_um2=2.0612e+05 cell_area_um2=12871 wire_length_um=9.2459e+05 power_mw=416.07 period_ns=0.909 setup_slack_ns=0.003845 hold_slack_ns=0.008372 timed_endpoints=74686 exceptions=16 excepted_endpoints=102 max_delays_ns=10.909
+
+The DRC deck runs on a sample of windows at its default seed, so the 1,716 windows that it did not draw are not judged by this run.

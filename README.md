@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-This is revision A. It is **not signed off** as a whole. The partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb). The top is routed to GDS on the partition's views; its second whole sign-off run (commit cdfdcae) passed 26 checks and failed `ir`, `drc` and `exceptions`. See [Status](#status).
+This is revision A. Both levels are signed off: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B is not started. See [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here.
 
@@ -14,42 +14,44 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | bench in sign-off, partition run 4 (b5601fb) and top run 2 (cdfdcae) |
+| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | bench in sign-off, partition run 4 (b5601fb) and top run 4 (3915f2a) |
 | Core clock, partition, setup at SS with 5% OCV | WNS >= 0 at 909 ps | +14.6 ps | partition sign-off run 4, b5601fb (`runs/join-signoff.rst`) |
 | Core clock, partition, hold at FF | WNS >= 0 | +5.6 ps | as above |
 | Partition clock edges and port registers | sign-off's clock check | passed: port registers within 23.6 ps of the mean (45.45 allowed), clock pin slew 34.2 ps at TT (60 allowed) | as above |
-| Core clock, top, setup at SS | WNS >= 0 at 909 ps | +11.8 ps in sign-off; flow's routed report +10.8 ps | top sign-off run 2 and top flow, cdfdcae (`runs/top-signoff.rst`, `runs/top-closure.rst`) |
-| Core clock, top, hold at SS and FF | WNS >= 0 | +6.1 ps (FF) in sign-off; flow +23.6 ps SS, +7.3 ps FF | as above |
-| Top clock edges and port registers | sign-off's clock check | passed: port registers within 36.2 ps of the mean at SS (45.45 allowed), clock pin slew 44.8 ps at TT | as above |
-| Top router markers | none | 0 | top flow and sign-off `routing`, cdfdcae |
-| Top DRC | no class beyond a stock block's | **16 markers of M6.AUX.3** (M6 may not bend) between two SRAMs of a column | top sign-off run 2, cdfdcae |
+| Core clock, top, setup at SS | WNS >= 0 at 909 ps | +3.8 ps in sign-off; flow's routed report +2.6 ps; flat timing across the hierarchy +2.9 ps | top sign-off run 4 and top flow, 3915f2a (`runs/top-signoff.rst`, `runs/top-closure.rst`) |
+| Core clock, top, hold at SS and FF | WNS >= 0 | +8.4 ps (FF) and +23.5 ps (SS) in sign-off; flow +21.9 ps SS, +6.0 ps FF; flat +6.7 ps FF | as above |
+| Top clock edges and port registers | sign-off's clock check | passed: port registers within 33.6 ps of the mean at SS (45.45 allowed), clock pin slew 45.8 ps at TT (60 allowed) | top sign-off runs 3 and 4 |
+| Top router markers | none | 0 | top flow and sign-off `routing`, 3915f2a |
+| Top DRC | no class beyond a stock block's | none, on the 429 windows that the deck draws of 2,145 | top sign-off run 4, 3915f2a |
 | `egress_tready` to the output registers | 291 ps after the 591 ps budget | met (part of the setup figures above) | as above |
 | Partition starting utilization | 58% | 57.9% | partition flow |
 | Outline | 2:1, twice as tall as wide | 323.19 x 646.38 um | top flow |
 | Channels between partitions | at most 10 um | 8.004 um | top flow |
 | Pin sides, layers | ingest and AHB-Lite west, egress east; partition M1-M6, top M1-M7 | as specified | floorplan check, both levels |
-| SLVT share | at most 25% of instances | partition 6.4%, top 8.3% of routed instances | floorplan check, b5601fb and cdfdcae |
-| Static IR drop | 1% per rail at each level, 2% in all | partition 0.24% / 0.24% (sign-off run 4); top **1.50% / 1.13%** in sign-off, at one node of each partition | sign-off; see Status |
-| Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.15% and **77.7 um** routed (2.51%, 40.9 um placed) | floorplan check on the routed levels, b5601fb and cdfdcae |
-| Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 2) | sign-off |
-| Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 28 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
+| SLVT share | at most 25% of instances | partition 6.4%, top 6.4% of routed instances | floorplan check, b5601fb and 3915f2a |
+| Static IR drop | 1% per rail at each level, 2% in all | sign-off: partition 0.24% / 0.24% (run 4), top 0.51% (VDD) / 0.39% (VSS) at the partitions' centre (run 4); own split check on the flow's analysis: top 0.42% / 0.46%, partition 0.55% / 0.38%, summed 0.97% / 0.84% | sign-off and `make targets`, b5601fb and 3915f2a |
+| Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.43%, 38.9 um routed | floorplan check on the routed levels, b5601fb and 3915f2a |
+| Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 4) | sign-off |
+| Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
 | Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | sign-off run 4 |
-| Top size (estimate) | about 35,000 instances | 60,383 synthesized standard cells | top synthesis, cdfdcae |
+| Top size (estimate) | about 35,000 instances | 60,584 synthesized standard cells | top synthesis, 3915f2a |
 
 ## Status
 
 The RTL is frozen from commit 08ece9a, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section).
 
-Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS with no router marker, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, the project's own floorplan, reset, scan, equivalence and target checks, and the partition's whole sign-off run (SIGNOFF PASS, `runs/join-signoff.rst`).
+Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS with no router marker, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, the project's own floorplan, reset, scan, equivalence and target checks, the partition's whole sign-off run (SIGNOFF PASS, `runs/join-signoff.rst`) and the top's (SIGNOFF PASS, run 4, `runs/top-signoff.rst`).
 
-`.ci/run` on a clean clone of commit 677c33a, with an empty HOME, took 39 minutes and passed 14 of its 15 steps; the routed top's DEF came out identical to the one that sign-off's run 2 judged. The one failure, the top's early check stopping on the listed exceptions item, is mended in commit 127f5f7, whose early checks and gate tests passed in the same clone; the whole of `.ci/run` has not been repeated on it.
+The top's fourth whole run (commit 3915f2a, 70 minutes on 6 cores) closed the three checks that its second run had failed: `drc` (a GDS merge that let the partition's via cells overwrite the top's of the same name), `exceptions` (three dead false paths from `core_rst_n`) and `ir` (the M7 straps placed beside the partitions' centre line, where sign-off applies each partition's power). The layout behind it also takes four spare clusters into the strips above and below the partition stack, which brought spare reach within 50 um, and moves one port register's clock pin onto a leaf nearer the mean arrival; the stages and their figures are in `runs/top-closure.rst`. The project's own checks (`make checks targets`) pass on this layout at both levels, flat timing across the hierarchy included (setup +2.9 ps at SS, hold +6.7 ps at FF).
 
-Open (each sign-off and target miss has its row in `signoff/pending`):
+Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the output registers) and hold +8.4 ps at FF in sign-off. The top's layout moves a good deal with small changes upstream of routing (one trial of the power grid, not kept, ended its routed repair at -52.8 ps), which is why the last three fixes are stages on the routed design.
 
-- The top's second whole sign-off run (`runs/top-signoff.rst`, commit cdfdcae, 65 minutes) failed three checks. `ir` reads 1.50% (VDD) and 1.13% (VSS) against 1% at the one node of each partition where it applies the partition's power; the rest of the top is within 0.29%, and the cause of the difference from the router's own analysis (0.97 mV at the same nodes) was not found. `drc` finds 16 bends of an M6 strap where the SRAM grid's straps end inside it, in the gap between two SRAMs of a column. `exceptions` finds three false paths from `core_rst_n` that match nothing since the bypass cells are kept. A fix for the last two was tried and did not route clean, and the grid change alone missed setup by 17.3 ps; both were taken back.
-- The project's own checks on this layout (`make checks targets`) pass, flat timing across the hierarchy included (setup +8.6 ps at SS), except spare reach: clock tree buffers in the strips above and below the partition stack lie up to 77.7 um from a spare cell, against 50 um (40.9 um at placement, before the tree).
-- The bench has no run in test mode, so sign-off's mutant 24 at the top (the test-mode inverter at one reset bypass cell) survives (`doc/verification.rst`).
-- In sign-off's own draws, two mutants survive at the top (with two of its control set) and one in the partition (with four of its control set); all but mutant 24 are argued to be equivalent in `doc/verification.rst`, none is proved.
+`.ci/run` on a clean clone of commit 677c33a, with an empty HOME, took 39 minutes and passed 14 of its 15 steps; the one failure, the top's early check stopping on the listed exceptions item, was mended in commit 127f5f7, and CI passed on commit eaa4876 in 2,729 s. It has not been run on the present commit.
+
+Open (`signoff/pending` is empty):
+
+- In sign-off's own draws, one mutant of the main draw survives at each level (5 at the top, in run 4; 30 in the partition, in its run 4), with two of the top's control draw (97 and 106, and one set aside) and three of the partition's (90, 92, 100); each is argued to be equivalent in `doc/verification.rst`, none is proved, since sign-off's proof ran out of memory at the top and out of time at the partition level.
+- The DRC deck judges a sample of 429 of the top's 2,145 windows (its default draw); the others are not judged.
 - Revision B (the ECO, its sign-off configurations and the spare-cell map) is not started.
 
 ## Using it
