@@ -46,7 +46,7 @@ The top's fourth whole run (commit 3915f2a, 70 minutes on 6 cores) closed the th
 
 Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the output registers) and hold +8.4 ps at FF in sign-off. The top's layout moves a good deal with small changes upstream of routing (one trial of the power grid, not kept, ended its routed repair at -52.8 ps), which is why the last three fixes are stages on the routed design.
 
-`.ci/run` on a clean clone of commit 677c33a, with an empty HOME, took 39 minutes and passed 14 of its 15 steps; the one failure, the top's early check stopping on the listed exceptions item, was mended in commit 127f5f7, and CI passed on commit eaa4876 in 2,729 s. It has not been run on the present commit.
+`.ci/run` on a clean clone of commit 1250767, with an empty HOME, passed all 16 steps in about 52 minutes; both levels' routed DEFs came out identical to the ones that the sign-off runs judged.
 
 Open (`signoff/pending` is empty):
 
