@@ -87,6 +87,10 @@ include checks/rules.mk
 # own checks. Every part runs even where an earlier one fails, and the
 # target fails if any did. It runs outside CI.
 SIGNOFF_PARTS := kmb_join signoff-kmb_join kmb_top signoff-kmb_top checks targets
+# Cores for each sign-off run. The top's whole run peaked at 46.7 GB with six
+# (runs/top-signoff.rst, run 3); with eight it ran out of a 47 GB machine's
+# memory and was stopped.
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff signoff-kmb_join signoff-kmb_top
 signoff:
 	@failed=""; \
@@ -96,7 +100,7 @@ signoff:
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 signoff-kmb_join signoff-kmb_top: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
 
 .PHONY: all clean $(LEVELS) $(addprefix clean-,$(LEVELS))
 all: $(LEVELS)
