@@ -91,6 +91,8 @@ SIGNOFF_PARTS := kmb_join signoff-kmb_join kmb_top signoff-kmb_top checks target
 # (runs/top-signoff.rst, run 3); with eight it ran out of a 47 GB machine's
 # memory and was stopped.
 SIGNOFF_JOBS ?= 6
+# More options for each run, such as --record
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-kmb_join signoff-kmb_top
 signoff:
 	@failed=""; \
@@ -100,7 +102,7 @@ signoff:
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 signoff-kmb_join signoff-kmb_top: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 .PHONY: all clean $(LEVELS) $(addprefix clean-,$(LEVELS))
 all: $(LEVELS)
