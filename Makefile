@@ -82,6 +82,9 @@ include tests/rules.mk
 # The project's own checks
 include checks/rules.mk
 
+# Revision B
+include eco/rules.mk
+
 # Sign-off of the whole design: every level from its sources to GDS, a
 # whole sign-off run at each level, the partition first, then the project's
 # own checks. Every part runs even where an earlier one fails, and the

@@ -340,6 +340,17 @@ Where requests meet
 - A change of ``CTRL.halt`` reaches the core within four core cycles. A chunk whose first beat is accepted in that time is taken to its end.
 - ``CHUNKS`` and ``STATUS.done`` follow each ``tlast`` beat within 16 fabric cycles. Chunk completions closer together than that are all counted.
 
+Overflow status in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An overlong chunk raises a request in the core, which crosses into the fabric domain by a four-phase handshake. ``STATUS.overflow`` and ``irq`` are set while the request is seen there.
+
+- ``STATUS.overflow`` is set within 8 fabric cycles after ingest accepts the first beat that carries a voxel past the 3,072nd. A chunk of 3,073 voxels, with a single such voxel, sets it.
+- The bit is held set until 12 fabric cycles after the chunk's last such beat. A write of one in that time leaves it set. Clear it once ``STATUS.done`` shows that the chunk has completed.
+- ``irq`` is ``STATUS.done & CTRL.done_irq_en | STATUS.overflow``, from a flip-flop that changes in the same cycle as the status bits. ``CTRL.done_irq_en`` does not mask the overflow.
+- A core reset alone leaves ``STATUS.overflow`` as it is and sets nothing. An overlong beat accepted fewer than 8 core cycles before the core logic enters reset may be lost.
+- A fabric reset alone clears ``STATUS.overflow`` and ``irq``, and the handshake runs on through it. An overflow whose request is still up when ``fabric_rst_n`` rises sets the bit again, within 4 fabric cycles.
+
 Scan
 ----
 

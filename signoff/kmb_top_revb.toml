@@ -1,0 +1,16 @@
+# Top level, revision B
+include = ["signoff/kmb_top.limits.toml", "signoff/kmb_top.common.toml"]
+design = "build/revb/kmb_top.json"
+patience = 3
+
+[files]
+synth = "build/kmb_top_revb/synth.v"
+def = "build/kmb_top_revb/final.def"
+gds = "build/kmb_top_revb/final.gds"
+
+# The partition's revision B views
+[[macro]]
+name = "kmb_join"
+lef = "build/kmb_join_revb/views/kmb_join.lef"
+gds = "build/kmb_join_revb/final.gds"
+lib = { slow = "build/kmb_join_revb/views/kmb_join_slow.lib", typical = "build/kmb_join_revb/views/kmb_join_typical.lib", fast = "build/kmb_join_revb/views/kmb_join_fast.lib" }
