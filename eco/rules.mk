@@ -24,3 +24,51 @@ $(REVB_DIR)/kmb_join.json: designs/kmb_join.json eco/revb_design.py $(REVB_RTL_D
 bench-revb: bench-kmb_top_revb bench-kmb_join_revb
 bench-kmb_top_revb bench-kmb_join_revb: bench-%_revb: revb-rtl
 	$(SIGNOFF) run signoff/$*_revb.toml --only lock,design,bench --out build/signoff/$*_revb.bench
+
+# Join partition, revision B: the metal change on revision A's routed
+# database, then the same GDS, views and routed timing as revision A
+JOIN_REVB_DIR := build/kmb_join_revb
+JOIN_REVB_RTL = $(patsubst rtl/%,$(REVB_RTL_DIR)/%,$(JOIN_RTL))
+join_revb_env = $(join_env) BUILD_DIR=$(JOIN_REVB_DIR)
+
+.PHONY: kmb_join_revb
+kmb_join_revb: $(JOIN_REVB_DIR)/final.gds $(JOIN_REVB_DIR)/final.png $(JOIN_REVB_DIR)/synth.v \
+  $(foreach corner,slow typical fast,$(JOIN_REVB_DIR)/views/kmb_join_$(corner).lib) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(JOIN_REVB_DIR)/final_$(mode)_$(corner).txt))
+
+# Patched RTL, synthesized for sign-off's equivalence check alone
+$(JOIN_REVB_DIR)/synth.v: $(REVB_RTL_DIR)/patched.ok $(JOIN_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(JOIN_REVB_DIR)
+	$(call timed,$(JOIN_REVB_DIR),synth,\
+	  SYNTH_TOP=kmb_join SYNTH_OUT_DIR=$(JOIN_REVB_DIR) SYNTH_RTL="$(JOIN_REVB_RTL)" SYNTH_SDC=$(JOIN_SDC) \
+	  SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_KEEP_CELLS="$(KEEP_CELLS)" $(SYNTH_RUN))
+
+# The metal change
+$(JOIN_REVB_DIR)/6_final.odb $(JOIN_REVB_DIR)/final.def $(JOIN_REVB_DIR)/final.v &: $(JOIN_DIR)/6_final.odb \
+  flow/kmb_join/revb.tcl $(JOIN_COMMON)
+	mkdir -p $(JOIN_REVB_DIR)
+	$(call timed,$(JOIN_REVB_DIR),6_final,$(join_revb_env) REVB_FROM=$(JOIN_DIR)/6_final.odb \
+	  $(PNR_RUN) flow/kmb_join/revb.tcl)
+
+$(JOIN_REVB_DIR)/final.png: $(JOIN_REVB_DIR)/final.def flow/common/picture.tcl
+	$(call timed,$(JOIN_REVB_DIR),final_picture,$(join_revb_env) PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  $(PICTURE_RUN) flow/common/picture.tcl)
+
+$(JOIN_REVB_DIR)/final.gds: $(JOIN_REVB_DIR)/final.def flow/common/gds.py
+	$(call timed,$(JOIN_REVB_DIR),gds,$(KLAYOUT) -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd def_file=$< -rd gds_files="$(JOIN_CELL_GDS)" \
+	  -rd allow_empty='fakeram_256x128' -rd pin_datatype=251 -rd out_file=$@ -r flow/common/gds.py)
+
+# Views, one corner a run
+$(JOIN_REVB_DIR)/views/kmb_join_%.lib: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/views.tcl $(JOIN_SDC) $(JOIN_COMMON)
+	$(call timed,$(JOIN_REVB_DIR),views_$*,$(join_revb_env) VIEW_CORNER=$* $(PNR_RUN) flow/kmb_join/views.tcl)
+$(JOIN_REVB_DIR)/views/kmb_join.lef: $(JOIN_REVB_DIR)/views/kmb_join_slow.lib
+
+# Routed timing, one mode and corner a run
+$(JOIN_REVB_DIR)/final_func_%.txt: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/final_report.tcl $(JOIN_SDC) $(JOIN_COMMON)
+	$(call timed,$(JOIN_REVB_DIR),final_func_$*,$(join_revb_env) REPORT_MODE=func REPORT_CORNER=$* \
+	  $(PNR_RUN) flow/kmb_join/final_report.tcl)
+$(JOIN_REVB_DIR)/final_shift_%.txt: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/final_report.tcl $(JOIN_SHIFT_SDC) $(JOIN_COMMON)
+	$(call timed,$(JOIN_REVB_DIR),final_shift_$*,$(join_revb_env) SDC_FILE=$(JOIN_SHIFT_SDC) REPORT_MODE=shift \
+	  REPORT_CORNER=$* $(PNR_RUN) flow/kmb_join/final_report.tcl)
