@@ -72,3 +72,63 @@ $(JOIN_REVB_DIR)/final_func_%.txt: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/fi
 $(JOIN_REVB_DIR)/final_shift_%.txt: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/final_report.tcl $(JOIN_SHIFT_SDC) $(JOIN_COMMON)
 	$(call timed,$(JOIN_REVB_DIR),final_shift_$*,$(join_revb_env) SDC_FILE=$(JOIN_SHIFT_SDC) REPORT_MODE=shift \
 	  REPORT_CORNER=$* $(PNR_RUN) flow/kmb_join/final_report.tcl)
+
+# Top level, revision B: the overflow status from spare cells on revision
+# A's routed database, timed on the partition's revision B views
+TOP_REVB_DIR := build/kmb_top_revb
+TOP_REVB_HANDOFF := $(TOP_REVB_DIR)/partition
+TOP_REVB_RTL = $(patsubst rtl/%,$(REVB_RTL_DIR)/%,$(TOP_RTL))
+TOP_REVB_VIEWS := $(addprefix $(TOP_REVB_HANDOFF)/,kmb_join.lef kmb_join_slow.lib kmb_join_typical.lib kmb_join_fast.lib)
+top_revb_env = $(top_env) BUILD_DIR=$(TOP_REVB_DIR) \
+  SRAM_LEFS="$(SRAM_LEFS) $(TOP_REVB_HANDOFF)/kmb_join.lef" SLOW_LIBS="$(SLOW_LIBS) $(TOP_REVB_HANDOFF)/kmb_join_slow.lib" \
+  TYPICAL_LIBS="$(call top_corner_libs,TT) $(TOP_REVB_HANDOFF)/kmb_join_typical.lib" \
+  FAST_LIBS="$(call top_corner_libs,FF) $(TOP_REVB_HANDOFF)/kmb_join_fast.lib"
+
+.PHONY: kmb_top_revb
+kmb_top_revb: $(TOP_REVB_DIR)/final.gds $(TOP_REVB_DIR)/final.png $(TOP_REVB_DIR)/synth.v \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REVB_DIR)/final_$(mode)_$(corner).txt))
+
+# The partition's revision B views and GDS, copied as for revision A
+$(TOP_REVB_HANDOFF)/%: $(JOIN_REVB_DIR)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_REVB_HANDOFF)/kmb_join.gds: $(JOIN_REVB_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Patched RTL, synthesized for sign-off's equivalence check alone
+$(TOP_REVB_DIR)/synth.v: $(REVB_RTL_DIR)/patched.ok $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_REVB_VIEWS)
+	mkdir -p $(TOP_REVB_DIR)
+	$(call timed,$(TOP_REVB_DIR),synth,\
+	  SYNTH_TOP=kmb_top SYNTH_OUT_DIR=$(TOP_REVB_DIR) SYNTH_RTL="$(TOP_REVB_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS) $(TOP_REVB_HANDOFF)/kmb_join_slow.lib" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_KEEP_CELLS="$(TOP_KEEP_CELLS)" $(SYNTH_RUN))
+
+# The metal change, then the final database as for revision A
+$(TOP_REVB_DIR)/7_revb.odb: $(TOP_DIR)/6_final.odb flow/kmb_top/revb.tcl $(TOP_COMMON) $(TOP_REVB_VIEWS)
+	mkdir -p $(TOP_REVB_DIR)
+	$(call timed,$(TOP_REVB_DIR),7_revb,$(top_revb_env) REVB_FROM=$(TOP_DIR)/6_final.odb $(PNR_RUN) flow/kmb_top/revb.tcl)
+$(TOP_REVB_DIR)/floorplan.txt: $(TOP_DIR)/floorplan.txt
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_REVB_DIR)/6_final.odb $(TOP_REVB_DIR)/final.def $(TOP_REVB_DIR)/final.v &: $(TOP_REVB_DIR)/7_revb.odb \
+  $(TOP_REVB_DIR)/floorplan.txt flow/kmb_top/final.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_REVB_DIR),6_final,$(top_revb_env) FINAL_FROM=7_revb $(PNR_RUN) flow/kmb_top/final.tcl)
+
+$(TOP_REVB_DIR)/final.png: $(TOP_REVB_DIR)/final.def flow/common/picture.tcl
+	$(call timed,$(TOP_REVB_DIR),final_picture,$(top_revb_env) PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  $(PICTURE_RUN) flow/common/picture.tcl)
+
+$(TOP_REVB_DIR)/final.gds: $(TOP_REVB_DIR)/final.def $(TOP_REVB_HANDOFF)/kmb_join.gds flow/kmb_top/gds.py
+	$(call timed,$(TOP_REVB_DIR),gds,$(KLAYOUT) -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_REVB_HANDOFF)/kmb_join.lef" -rd def_file=$< \
+	  -rd gds_files="$(TOP_CELL_GDS)" -rd block_gds_files="$(TOP_REVB_HANDOFF)/kmb_join.gds" \
+	  -rd allow_empty='fakeram_256x128' -rd pin_datatype=251 -rd out_file=$@ -r flow/kmb_top/gds.py)
+
+# Routed timing, one mode and corner a run
+$(TOP_REVB_DIR)/final_func_%.txt: $(TOP_REVB_DIR)/6_final.odb flow/kmb_top/final_report.tcl flow/kmb_top/procs.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call timed,$(TOP_REVB_DIR),final_func_$*,$(top_revb_env) REPORT_MODE=func REPORT_CORNER=$* \
+	  $(PNR_RUN) flow/kmb_top/final_report.tcl)
+$(TOP_REVB_DIR)/final_shift_%.txt: $(TOP_REVB_DIR)/6_final.odb flow/kmb_top/final_report.tcl flow/kmb_top/procs.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
+	$(call timed,$(TOP_REVB_DIR),final_shift_$*,$(top_revb_env) SDC_FILE=$(TOP_SHIFT_SDC) REPORT_MODE=shift \
+	  REPORT_CORNER=$* $(PNR_RUN) flow/kmb_top/final_report.tcl)
