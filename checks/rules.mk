@@ -45,9 +45,10 @@ $(TOP_CHECK)/netlist.v: $(TOP_DIR)/$(TOP_CHECK_STAGE).odb scripts/write_netlist.
 $(JOIN_DIR)/scan_chains.txt: $(JOIN_DIR)/3_1_scan.odb ;
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/3_1_scan.odb ;
 
-# Scan shift: trace each chain, then shift a pattern through all sixteen
+# Scan shift: trace each chain, then shift a pattern through all sixteen.
+# The chain list is the level's own, or that of the build folder given.
 check_trace = python3 scripts/scan_chains.py --netlist $(1)/netlist.v --top $(2) \
-  --models $(CHECK_CELLS) $(SRAM_MODEL) $(3) --chain-file build/$(2)/scan_chains.txt \
+  --models $(CHECK_CELLS) $(SRAM_MODEL) $(3) --chain-file $(if $(4),$(4),build/$(2))/scan_chains.txt \
   --table $(1)/chains.txt --testbench $(1)/scan_shift_tb.sv
 check_shift = $(CHECK_GATE_SIM) $(CHECK_CELLS) $(SRAM_MODEL) $(2) $(1)/netlist.v $(1)/scan_shift_tb.sv \
   --top scan_shift_tb

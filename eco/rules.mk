@@ -45,7 +45,7 @@ $(JOIN_REVB_DIR)/synth.v: $(REVB_RTL_DIR)/patched.ok $(JOIN_SDC) $(SYNTH_SCRIPT)
 	  SYNTH_KEEP_CELLS="$(KEEP_CELLS)" $(SYNTH_RUN))
 
 # The metal change
-$(JOIN_REVB_DIR)/6_final.odb $(JOIN_REVB_DIR)/final.def $(JOIN_REVB_DIR)/final.v &: $(JOIN_DIR)/6_final.odb \
+$(JOIN_REVB_DIR)/6_final.odb $(JOIN_REVB_DIR)/final.def $(JOIN_REVB_DIR)/final.v $(JOIN_REVB_DIR)/revb_changes.txt &: $(JOIN_DIR)/6_final.odb \
   flow/kmb_join/revb.tcl $(JOIN_COMMON)
 	mkdir -p $(JOIN_REVB_DIR)
 	$(call timed,$(JOIN_REVB_DIR),6_final,$(join_revb_env) REVB_FROM=$(JOIN_DIR)/6_final.odb \
@@ -61,7 +61,7 @@ $(JOIN_REVB_DIR)/final.gds: $(JOIN_REVB_DIR)/final.def flow/common/gds.py
 	  -rd allow_empty='fakeram_256x128' -rd pin_datatype=251 -rd out_file=$@ -r flow/common/gds.py)
 
 # Views, one corner a run
-$(JOIN_REVB_DIR)/views/kmb_join_%.lib: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/views.tcl $(JOIN_SDC) $(JOIN_COMMON)
+$(JOIN_REVB_DIR)/views/kmb_join_%.lib $(JOIN_REVB_DIR)/views/kmb_join_%.spef: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/views.tcl $(JOIN_SDC) $(JOIN_COMMON)
 	$(call timed,$(JOIN_REVB_DIR),views_$*,$(join_revb_env) VIEW_CORNER=$* $(PNR_RUN) flow/kmb_join/views.tcl)
 $(JOIN_REVB_DIR)/views/kmb_join.lef: $(JOIN_REVB_DIR)/views/kmb_join_slow.lib
 
@@ -105,9 +105,10 @@ $(TOP_REVB_DIR)/synth.v: $(REVB_RTL_DIR)/patched.ok $(TOP_SDC) $(SYNTH_SCRIPT) $
 	  SYNTH_KEEP_CELLS="$(TOP_KEEP_CELLS)" $(SYNTH_RUN))
 
 # The metal change, then the final database as for revision A
-$(TOP_REVB_DIR)/7_revb.odb: $(TOP_DIR)/6_final.odb flow/kmb_top/revb.tcl $(TOP_COMMON) $(TOP_REVB_VIEWS)
+$(TOP_REVB_DIR)/7_revb.odb $(TOP_REVB_DIR)/revb_changes.txt $(TOP_REVB_DIR)/scan_chains.txt &: $(TOP_DIR)/6_final.odb $(TOP_DIR)/scan_chains.txt flow/kmb_top/revb.tcl $(TOP_COMMON) $(TOP_REVB_VIEWS)
 	mkdir -p $(TOP_REVB_DIR)
-	$(call timed,$(TOP_REVB_DIR),7_revb,$(top_revb_env) REVB_FROM=$(TOP_DIR)/6_final.odb $(PNR_RUN) flow/kmb_top/revb.tcl)
+	$(call timed,$(TOP_REVB_DIR),7_revb,$(top_revb_env) REVB_FROM=$(TOP_DIR)/6_final.odb \
+	  REVB_CHAINS_FROM=$(TOP_DIR)/scan_chains.txt $(PNR_RUN) flow/kmb_top/revb.tcl)
 $(TOP_REVB_DIR)/floorplan.txt: $(TOP_DIR)/floorplan.txt
 	@mkdir -p $(@D)
 	cp $< $@
@@ -132,3 +133,65 @@ $(TOP_REVB_DIR)/final_func_%.txt: $(TOP_REVB_DIR)/6_final.odb flow/kmb_top/final
 $(TOP_REVB_DIR)/final_shift_%.txt: $(TOP_REVB_DIR)/6_final.odb flow/kmb_top/final_report.tcl flow/kmb_top/procs.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
 	$(call timed,$(TOP_REVB_DIR),final_shift_$*,$(top_revb_env) SDC_FILE=$(TOP_SHIFT_SDC) REPORT_MODE=shift \
 	  REPORT_CORNER=$* $(PNR_RUN) flow/kmb_top/final_report.tcl)
+
+$(TOP_REVB_DIR)/handoff/kmb_top_%.lib $(TOP_REVB_DIR)/handoff/kmb_top_%.spef: $(TOP_REVB_DIR)/6_final.odb flow/kmb_top/handoff.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call timed,$(TOP_REVB_DIR),handoff_$*,$(top_revb_env) VIEW_CORNER=$* VIEW_DIR=$(TOP_REVB_DIR)/handoff \
+	  $(PNR_RUN) flow/kmb_top/handoff.tcl)
+$(TOP_REVB_DIR)/handoff/kmb_top.lef $(TOP_REVB_DIR)/handoff/kmb_top.v: $(TOP_REVB_DIR)/handoff/kmb_top_slow.lib
+
+# Layer-by-layer comparison of each level's GDS, revision A against B
+XOR_TILE_UM ?= 25
+$(REVB_DIR)/xor_%.txt: build/%/final.gds build/%_revb/final.gds flow/common/xor.py
+	@mkdir -p $(@D)
+	$(call timed,$(REVB_DIR),xor_$*,$(KLAYOUT) -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_a=$< \
+	  -rd gds_b=build/$*_revb/final.gds -rd top=$* -rd report=$@ -rd tile_um=$(XOR_TILE_UM) -rd threads=$(THREADS) \
+	  -r flow/common/xor.py)
+
+# Spare-cell map of each level: what revision B took
+SPARE_MAP_FONT ?= /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf
+$(REVB_DIR)/spare_map_kmb_join.svg: $(JOIN_REVB_DIR)/final.def $(JOIN_REVB_DIR)/revb_changes.txt scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $< --lef $(SRAM_LEFS) --changes $(JOIN_REVB_DIR)/revb_changes.txt \
+	  --title "kmb_join revision B: spare cells" --out $@
+$(REVB_DIR)/spare_map_kmb_top.svg: $(TOP_REVB_DIR)/final.def $(TOP_REVB_DIR)/revb_changes.txt scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $< --lef $(SRAM_LEFS) $(TOP_REVB_HANDOFF)/kmb_join.lef \
+	  --changes $(TOP_REVB_DIR)/revb_changes.txt --title "kmb_top revision B: spare cells" --out $@
+$(REVB_DIR)/%.png: $(REVB_DIR)/%.svg
+	convert -font $(SPARE_MAP_FONT) $< $@
+
+.PHONY: revb-compare
+revb-compare: $(REVB_DIR)/xor_kmb_join.txt $(REVB_DIR)/xor_kmb_top.txt \
+  $(foreach level,kmb_join kmb_top,$(REVB_DIR)/spare_map_$(level).svg $(REVB_DIR)/spare_map_$(level).png)
+
+# The partition's chains are those of revision A
+$(JOIN_REVB_DIR)/scan_chains.txt: $(JOIN_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Scan shift through every chain of each level's revision B netlist
+JOIN_REVB_CHECK := $(CHECK_DIR)/kmb_join_revb/6_final
+TOP_REVB_CHECK := $(CHECK_DIR)/kmb_top_revb/6_final
+.PHONY: check-scan-revb
+check-scan-revb: $(JOIN_REVB_CHECK)/scan_shift.ok $(TOP_REVB_CHECK)/scan_shift.ok
+$(JOIN_REVB_CHECK)/netlist.v: $(JOIN_REVB_DIR)/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call timed,$(@D),netlist,CHECK_DB=$< CHECK_NETLIST=$@ $(CHECK_PNR_RUN) scripts/write_netlist.tcl)
+$(TOP_REVB_CHECK)/netlist.v: $(TOP_REVB_DIR)/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call timed,$(@D),netlist,CHECK_DB=$< CHECK_NETLIST=$@ $(CHECK_PNR_RUN) scripts/write_netlist.tcl)
+$(JOIN_REVB_CHECK)/scan_shift.ok: $(JOIN_REVB_CHECK)/netlist.v $(JOIN_REVB_DIR)/scan_chains.txt $(CHECK_CELLS) \
+  scripts/scan_chains.py scripts/netlist.py
+	rm -f $@
+	$(call timed,$(@D),scan_trace,$(call check_trace,$(@D),kmb_join,,$(JOIN_REVB_DIR)))
+	$(call timed,$(@D),scan_shift,$(call check_shift,$(@D),))
+	grep -q -x '16 passed, 0 failed' $(@D)/scan_shift.log
+	touch $@
+$(TOP_REVB_CHECK)/scan_shift.ok: $(TOP_REVB_CHECK)/netlist.v $(TOP_REVB_DIR)/scan_chains.txt $(JOIN_REVB_CHECK)/scan_shift.ok \
+  $(CHECK_CELLS) scripts/scan_chains.py scripts/netlist.py
+	rm -f $@
+	$(call timed,$(@D),scan_trace,$(call check_trace,$(@D),kmb_top,\
+	  $(JOIN_REVB_CHECK)/netlist.v --partition kmb_join $(JOIN_REVB_CHECK)/chains.txt,$(TOP_REVB_DIR)))
+	$(call timed,$(@D),scan_shift,$(call check_shift,$(@D),$(JOIN_REVB_CHECK)/netlist.v))
+	grep -q -x '16 passed, 0 failed' $(@D)/scan_shift.log
+	touch $@

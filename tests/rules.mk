@@ -37,3 +37,8 @@ $(addprefix coverage-,$(LEVEL_CONFIGS)): coverage-%:
 
 $(addprefix mutants-,$(LEVEL_CONFIGS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CHECK_JOBS) --out $(CHECK_OUT)/mutants/$*
+
+# Bad-input tests of the layer-by-layer comparison of revisions A and B
+.PHONY: test-xor
+test-xor:
+	PLATFORM_DIR=$(PLATFORM_DIR) bash tests/xor/run_tests.sh

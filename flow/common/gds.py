@@ -1,7 +1,6 @@
 # Stream a routed level to GDS
 
 import re
-import sys
 
 import pya
 
@@ -29,8 +28,10 @@ empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and c
 for name in empty:
     print(f"gds: no layout for {name}")
 missing = [name for name in empty if not allowed.fullmatch(name)]
+
+# Raise errors, since the layout tool ends with status 0 on exit() with a message
 if missing:
-    sys.exit(f"gds: {len(missing)} cells have no layout, such as {missing[0]}")
+    raise RuntimeError(f"gds: {len(missing)} cells have no layout, such as {missing[0]}")
 
 # Copy the pin shapes onto the drawn metal, which the DRC deck reads, so
 # that wires that end on a pin are not cut short

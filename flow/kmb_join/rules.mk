@@ -132,7 +132,7 @@ $(JOIN_DIR)/final.gds: $(JOIN_DIR)/final.def flow/common/gds.py
 # Abstract and timing views, one corner a run
 JOIN_VIEWS := $(JOIN_DIR)/views/kmb_join_slow.lib $(JOIN_DIR)/views/kmb_join_typical.lib $(JOIN_DIR)/views/kmb_join_fast.lib
 kmb_join-views: $(JOIN_VIEWS) $(JOIN_DIR)/views/kmb_join.lef
-$(JOIN_DIR)/views/kmb_join_%.lib: $(JOIN_DIR)/6_final.odb flow/kmb_join/views.tcl $(JOIN_SDC) $(JOIN_COMMON)
+$(JOIN_DIR)/views/kmb_join_%.lib $(JOIN_DIR)/views/kmb_join_%.spef: $(JOIN_DIR)/6_final.odb flow/kmb_join/views.tcl $(JOIN_SDC) $(JOIN_COMMON)
 	$(call timed,$(JOIN_DIR),views_$*,$(join_env) VIEW_CORNER=$* $(PNR_RUN) flow/kmb_join/views.tcl)
 $(JOIN_DIR)/views/kmb_join.lef: $(JOIN_DIR)/views/kmb_join_slow.lib
 

@@ -396,6 +396,48 @@ proc splice_chain {link scan_enable flops} {
 splice_chain $core_link $core_scan_enable [list $acknowledge_sync1 $acknowledge_sync2 $request]
 splice_chain $fabric_link $fabric_scan_enable [list $request_sync1 $request_sync2 $acknowledge $sticky]
 
+# Write revision A's chain list with the new flops ahead of each link
+set inserts [dict create \
+  [$core_link getName] [list $acknowledge_sync1 $acknowledge_sync2 $request] \
+  [$fabric_link getName] [list $request_sync1 $request_sync2 $acknowledge $sticky]]
+set file [open $::env(REVB_CHAINS_FROM)]
+set chains {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^chain (\d+) clock (\S+) length \d+$} $line -> chain clock]} {
+    lappend chains [list $chain $clock {}]
+  } elseif {[regexp {^\s*\d+ (\S+)$} $line -> name]} {
+    set plain [string map {\\ {}} $name]
+    lassign [lindex $chains end] chain clock flops
+    dict for {link flops_in} $inserts {
+      if {[string map {\\ {}} $link] eq $plain} {
+        foreach flop $flops_in {
+          lappend flops [$flop getName]
+        }
+        dict unset inserts $link
+      }
+    }
+    lappend flops $name
+    lset chains end [list $chain $clock $flops]
+  } elseif {[string trim $line] ne ""} {
+    error "unparsed line in $::env(REVB_CHAINS_FROM): $line"
+  }
+}
+close $file
+if {[dict size $inserts]} {
+  error "no chain holds [dict keys $inserts]"
+}
+set file [open $build_dir/scan_chains.txt w]
+foreach entry $chains {
+  lassign $entry chain clock flops
+  puts $file "chain $chain clock $clock length [llength $flops]"
+  set place 0
+  foreach flop $flops {
+    puts $file "  $place $flop"
+    incr place
+  }
+}
+close $file
+
 # Route every changed net again
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {

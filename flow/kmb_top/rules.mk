@@ -289,3 +289,9 @@ $(TOP_DIR)/final_shift_%.txt: $(TOP_DIR)/6_final.odb flow/kmb_top/final_report.t
 .PHONY: kmb_top-script
 kmb_top-script:
 	$(top_env) $(PNR_RUN) $(SCRIPT)
+
+# Hand-off views of the routed top: Liberty and parasitics one corner a
+# run, the abstract and the netlist with the slow corner
+$(TOP_DIR)/handoff/kmb_top_%.lib $(TOP_DIR)/handoff/kmb_top_%.spef: $(TOP_DIR)/6_final.odb flow/kmb_top/handoff.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),handoff_$*,$(top_env) VIEW_CORNER=$* VIEW_DIR=$(TOP_DIR)/handoff $(PNR_RUN) flow/kmb_top/handoff.tcl)
+$(TOP_DIR)/handoff/kmb_top.lef $(TOP_DIR)/handoff/kmb_top.v: $(TOP_DIR)/handoff/kmb_top_slow.lib
