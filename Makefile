@@ -114,17 +114,19 @@ handoff: $(call handoff_files,$(TOP_DIR),$(JOIN_DIR)) $(call handoff_files,$(TOP
 	@echo "handoff: $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
 
 # Sign-off of the whole design: every level from its sources to GDS, a
-# whole sign-off run at each level, the partition first, then the project's
-# own checks. Every part runs even where an earlier one fails, and the
+# whole sign-off run at each level, the partition first, then revision B's
+# metal change and its sign-off at each level, the project's own checks and
+# the hand-off. Every part runs even where an earlier one fails, and the
 # target fails if any did. It runs outside CI.
-SIGNOFF_PARTS := kmb_join signoff-kmb_join kmb_top signoff-kmb_top checks targets
+SIGNOFF_PARTS := kmb_join signoff-kmb_join kmb_top signoff-kmb_top kmb_join_revb signoff-kmb_join_revb \
+  kmb_top_revb signoff-kmb_top_revb checks check-scan-revb targets handoff
 # Cores for each sign-off run. The top's whole run peaked at 46.7 GB with six
 # (runs/top-signoff.rst, run 3); with eight it ran out of a 47 GB machine's
 # memory and was stopped.
 SIGNOFF_JOBS ?= 6
 # More options for each run, such as --record
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-kmb_join signoff-kmb_top
+.PHONY: signoff signoff-kmb_join signoff-kmb_top signoff-kmb_join_revb signoff-kmb_top_revb
 signoff:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -132,7 +134,7 @@ signoff:
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
-signoff-kmb_join signoff-kmb_top: signoff-%:
+signoff-kmb_join signoff-kmb_top signoff-kmb_join_revb signoff-kmb_top_revb: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 .PHONY: all clean $(LEVELS) $(addprefix clean-,$(LEVELS))

@@ -5,8 +5,9 @@ MODEL_FILES := model/kmb_model_pkg.sv model/kmb_model_check.sv
 
 .PHONY: test refmodel bench bench-kmb_top bench-kmb_join
 
-# Test command: the model's self-check, then the bench at both levels
-test: refmodel bench
+# Test command: the model's self-check, then the bench at both levels, on
+# revision A's RTL and on revision B's
+test: refmodel bench bench-revb
 
 # Check the reference model's join walk against the brute-force map
 refmodel: $(MODEL_DIR)/check.ok
