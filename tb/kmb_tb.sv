@@ -237,6 +237,9 @@ module kmb_tb;
   localparam logic [11:0] CHUNKS_ADDR = 12'h00C;
   localparam logic [31:0] ID_VALUE = 32'h4B4D_4201;
   localparam int CHUNK_CYCLES_GOAL = 4096;
+  localparam int VOXEL_LIMIT = 3072;
+  localparam int OVERFLOW_SET_CYCLES = 8;
+  localparam int OVERFLOW_REQUEST_CYCLES = 12;
 
   // Clocks
   real core_period = 0.909;
@@ -372,6 +375,19 @@ module kmb_tb;
   bit watch_partitions = 1'b0;
   int beat_partitions[$];
 
+  // Beats past the voxel limit, counted in fabric edges
+  int overlong_chunks = 0;
+  int overlong_number = -1;
+  int overlong_first_edge = 0;
+  int overlong_last_edge = 0;
+  int overlong_last_cycle = 0;
+  bit overlong_open = 1'b0;
+  bit overlong_unbroken = 1'b0;
+  int overlong_unbroken_edge = 0;
+  int reset_entry_edge = 0;
+  int fabric_cycle = 0;
+  realtime fabric_edge_time = 0.0;
+
   // Samples taken before each rising edge
   logic s_in_valid = 1'b0;
   logic s_in_ready = 1'b0;
@@ -383,6 +399,11 @@ module kmb_tb;
 
   function automatic bit core_in_reset(int cycle);
     return cycle >= reset_fall_cycle + reset_entry + 1 && cycle <= reset_rise_cycle + reset_exit;
+  endfunction
+
+  // Count the fabric edges before a moment
+  function automatic int fabric_edges_before(realtime moment);
+    return (fabric_edge_time > moment - 0.001) ? fabric_cycle - 1 : fabric_cycle;
   endfunction
 
   // Build the next ingest beat
@@ -418,6 +439,7 @@ module kmb_tb;
       sending_active = 1'b0;
       ingest_abandon = 1'b1;
     end
+    overlong_open = 1'b0;
     holding = 1'b0;
   endtask
 
@@ -510,11 +532,33 @@ module kmb_tb;
           chunks_started++;
           sending_started = 1'b1;
         end
+
+        // Note the beats that carry a voxel past the limit
+        if (beat_lanes > 0 && sending_sent + beat_lanes > VOXEL_LIMIT) begin
+          int edges;
+          edges = fabric_edges_before($realtime - core_period * 0.2);
+          if (sending_sent <= VOXEL_LIMIT) begin
+            overlong_first_edge = edges;
+            overlong_number = sending.number;
+            overlong_unbroken = 1'b1;
+            overlong_chunks++;
+          end else if (core_cycle != overlong_last_cycle + 1) begin
+            $display("overlong beats resume after a gap of %0d core cycles, %0d fabric cycles after the first",
+                     core_cycle - overlong_last_cycle - 1, edges - overlong_first_edge);
+            overlong_unbroken = 1'b0;
+          end
+          if (overlong_unbroken) overlong_unbroken_edge = edges;
+          overlong_last_cycle = core_cycle;
+          overlong_last_edge = edges;
+          overlong_open = 1'b1;
+        end
+
         sending_sent += beat_lanes;
         ingest_beats++;
         last_progress_cycle = core_cycle;
         if (ingest_tlast) begin
           sending_active = 1'b0;
+          overlong_open = 1'b0;
         end else if (sending.gap_percent > 0 && chance(sending.gap_percent)) begin
           gap_left = 1 + draw_below(3);
         end
@@ -534,7 +578,10 @@ module kmb_tb;
     if (armed && s_eg_valid === 1'b1 && s_eg_ready) take_beat(s_eg_data, s_eg_keep, s_eg_last);
 
     // Drop the chunks in flight at the reset edge
-    if (core_cycle == reset_fall_cycle + reset_entry && core_cycle > 2) flush_core();
+    if (core_cycle == reset_fall_cycle + reset_entry && core_cycle > 2) begin
+      reset_entry_edge = fabric_edges_before($realtime - core_period * 0.2);
+      flush_core();
+    end
 
     // Drive the core reset
     if (core_reset_request) begin
@@ -609,7 +656,6 @@ module kmb_tb;
   end
 
   // Fabric-side checks
-  int fabric_cycle = 0;
   int fabric_reset_cycles = 0;
   bit fabric_armed = 1'b0;
 
@@ -624,6 +670,7 @@ module kmb_tb;
       end
       @(posedge fabric_clk);
       fabric_cycle++;
+      fabric_edge_time = $realtime;
       fabric_reset_cycles = fabric_rst_n ? 0 : fabric_reset_cycles + 1;
     end
   end
@@ -767,6 +814,97 @@ module kmb_tb;
     core_step(100);
   endtask
 
+  // Sparse chunk past the voxel limit, with few pairs
+  function automatic tb_chunk overlong_chunk(string name, int count);
+    int unsigned lanes[$];
+    voxel_shapes::box(30, 30, 16, 64, 64, 32, count, lanes);
+    return chunk_of(name, "overlong", lanes);
+  endfunction
+
+  function automatic bit chunk_outstanding(int number);
+    foreach (expected_queue[k])
+      if (expected_queue[k].number == number) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Check STATUS.overflow and irq while CTRL.done_irq_en is clear
+  task automatic expect_overflow(bit set, string what);
+    logic [31:0] status;
+    logic expected;
+    expected = revision_b && set;
+    ahb_read(STATUS_ADDR, status);
+    if (status[3] !== expected) fail($sformatf("STATUS reads %08h %s, overflow expected %0d", status, what, expected));
+    if (irq !== expected) fail($sformatf("irq is %b %s, expected %0d", irq, what, expected));
+  endtask
+
+  // Read STATUS every fabric cycle across the next first overlong beat
+  // Call it with CTRL.done_irq_en clear, so that irq follows STATUS.overflow alone. Read data may show
+  // the register one cycle late, so each read is compared with the irq samples of both cycles.
+  task automatic watch_overflow_rise(string what);
+    logic [31:0] reads[int];
+    logic irq_at[int];
+    int count_before;
+    int cycle;
+    int first;
+    int first_set;
+    bit issuing;
+    count_before = overlong_chunks;
+    wait ((sending_active && sending_sent >= VOXEL_LIMIT - 48) || overlong_chunks != count_before);
+    if (overlong_chunks != count_before) begin
+      fail($sformatf("%s: the STATUS watch began after the first overlong beat", what));
+      return;
+    end
+    fabric_step();
+
+    // Poll until ten cycles past the beat
+    first = fabric_cycle;
+    cycle = first;
+    issuing = 1'b1;
+    while (issuing) begin
+      issuing = overlong_chunks == count_before || cycle < overlong_first_edge + OVERFLOW_SET_CYCLES + 2;
+      ahb_hsel <= issuing;
+      ahb_htrans <= issuing ? 2'b10 : 2'b00;
+      ahb_haddr <= STATUS_ADDR;
+      ahb_hwrite <= 1'b0;
+      ahb_hsize <= 3'd2;
+      ahb_hready <= 1'b1;
+      @(negedge fabric_clk);
+      irq_at[cycle] = irq;
+      if (cycle > first) reads[cycle - 1] = ahb_hrdata;
+      fabric_step();
+      cycle = fabric_cycle;
+    end
+
+    // Judge each read and irq sample against the beat
+    first_set = -1;
+    foreach (reads[e]) begin
+      logic flag;
+      flag = reads[e][3];
+      if (flag === 1'b1 && first_set < 0) first_set = e;
+      if (flag !== 1'b0 && (e < overlong_first_edge || !revision_b))
+        fail($sformatf("%s: STATUS reads %08h %0d fabric cycles after the first overlong beat", what, reads[e],
+                       e - overlong_first_edge));
+      if (revision_b && flag !== 1'b1 && e >= overlong_first_edge + OVERFLOW_SET_CYCLES)
+        fail($sformatf("%s: STATUS.overflow is clear %0d fabric cycles after the first overlong beat", what,
+                       e - overlong_first_edge));
+      if (irq_at.exists(e + 1) && flag !== irq_at[e] && flag !== irq_at[e + 1])
+        fail($sformatf("%s: irq is %b while STATUS.overflow reads %b", what, irq_at[e + 1], flag));
+    end
+    foreach (irq_at[e]) begin
+      if (irq_at[e] !== 1'b0 && (e <= overlong_first_edge || !revision_b))
+        fail($sformatf("%s: irq is %b %0d fabric cycles after the first overlong beat", what, irq_at[e],
+                       e - overlong_first_edge));
+      if (revision_b && irq_at[e] !== 1'b1 && e >= overlong_first_edge + OVERFLOW_SET_CYCLES)
+        fail($sformatf("%s: irq is low %0d fabric cycles after the first overlong beat", what, e - overlong_first_edge));
+    end
+    if (first_set >= 0)
+      $display("%s: STATUS.overflow reads set from the read issued %0d fabric cycles after the first overlong beat",
+               what, first_set - overlong_first_edge);
+    else
+      $display("%s: STATUS.overflow stayed clear up to %0d fabric cycles after the first overlong beat", what,
+               cycle - 2 - overlong_first_edge);
+  endtask
+
   // Sustained workload and the chunk period
   task automatic test_workload();
     string groups[$];
@@ -859,6 +997,10 @@ module kmb_tb;
       send(chunk_of($sformatf("short_%0d", sizes[k]), "short", lanes));
     end
     wait_idle();
+
+    // Check that a full chunk is no overflow
+    fabric_step(20);
+    expect_overflow(1'b0, "after a chunk of 3,072 voxels");
   endtask
 
   // Voxels at every tile edge, with keys that would match if an edge were ignored
@@ -943,10 +1085,11 @@ module kmb_tb;
     wait_idle();
   endtask
 
-  // Repeated coordinates and an overlong chunk
+  // Repeated coordinates and overlong chunks
   task automatic test_repeat();
     int unsigned lanes[$];
-    logic [31:0] status;
+    logic [31:0] results[$];
+    int commit;
     ready_mode = 1;
     ready_percent = 60;
     lanes = {lane_word(3, 3, 3), lane_word(3, 3, 4), lane_word(3, 3, 4), lane_word(3, 4, 4), lane_word(3, 3, 3)};
@@ -956,15 +1099,64 @@ module kmb_tb;
     voxel_shapes::shuffle(lanes);
     send(chunk_of("repeat_0", "repeat", lanes));
 
-    // Keep the overlong chunk sparse, so that its few pairs leave quickly
-    voxel_shapes::box(40, 40, 10, 40, 40, 16, 3200, lanes);
-    send(chunk_of("overlong_3200", "overlong", lanes));
+    // Keep the overlong chunk sparse, so that its few pairs leave quickly. Its 82 beats past the
+    // limit leave room for a write of one among them.
+    voxel_shapes::box(40, 40, 10, 40, 40, 16, 3400, lanes);
+    send(chunk_of("overlong_3400", "overlong", lanes));
     send(spread_chunk("after_overlong", 300));
+    watch_overflow_rise("overlong_3400");
+
+    // Write one while overlong beats arrive in consecutive cycles
+    commit = fabric_cycle + 2;
+    ahb_run({op(1'b1, STATUS_ADDR, 32'h8), op(1'b0, STATUS_ADDR), op(1'b0, STATUS_ADDR)}, results);
+    if (results[1][3] !== revision_b || results[2][3] !== revision_b)
+      fail($sformatf("STATUS reads %08h and %08h after a write of one among the overlong beats", results[1],
+                     results[2]));
+    if (irq !== revision_b) fail($sformatf("irq is %b after a write of one among the overlong beats", irq));
+    if (commit < overlong_first_edge + OVERFLOW_SET_CYCLES || overlong_unbroken_edge < commit)
+      fail("the write of one did not fall among overlong beats in consecutive cycles, so it tested nothing");
+    else
+      $display("write of one took effect %0d fabric cycles after the first overlong beat, among consecutive beats",
+               commit - overlong_first_edge);
+
+    // Clear done alone, then overflow once the request has ended
+    // Time the overflow write for the first fabric edge past the request's limit, 13 cycles after
+    // the last overlong beat, so that the clear is tested at the limit while the chunk's pairs still leave.
+    wait (!overlong_open);
+    $display("overlong beats ran for %0d fabric cycles, in consecutive core cycles for the first %0d",
+             overlong_last_edge - overlong_first_edge, overlong_unbroken_edge - overlong_first_edge);
+    fabric_step();
+    while (fabric_cycle < overlong_last_edge + OVERFLOW_REQUEST_CYCLES - 3) fabric_step();
+    commit = fabric_cycle + 4;
+    ahb_run({op(1'b1, STATUS_ADDR, 32'h4), op(1'b0, STATUS_ADDR), op(1'b1, STATUS_ADDR, 32'h8), op(1'b0, STATUS_ADDR),
+              op(1'b0, STATUS_ADDR)}, results);
+    if (results[1][3] !== revision_b) fail($sformatf("STATUS reads %08h after clearing done alone", results[1]));
+    if (results[3][3] !== 1'b0 || results[4][3] !== 1'b0)
+      fail($sformatf("STATUS reads %08h and %08h after a write of one once the request has ended", results[3],
+                     results[4]));
+    if (irq !== 1'b0) fail($sformatf("irq is %b after clearing STATUS.overflow", irq));
+    $display("write of one took effect %0d fabric cycles after the last overlong beat, %0d after the first",
+             commit - overlong_last_edge, commit - overlong_first_edge);
+    if (commit <= overlong_last_edge + OVERFLOW_REQUEST_CYCLES)
+      fail("the clearing write came before the request's limit");
+    if (!chunk_outstanding(overlong_number)) fail("the overlong chunk completed before the clearing write");
+
+    // Check that nothing sets it again as the chunk completes
     wait_idle();
     fabric_step(20);
-    ahb_read(STATUS_ADDR, status);
-    if (revision_b && !status[3]) fail("STATUS.overflow is not set after an overlong chunk");
-    if (!revision_b && status[3]) fail("STATUS.overflow is set in revision A");
+    ahb_run({op(1'b0, CTRL_ADDR), op(1'b0, STATUS_ADDR), op(1'b1, STATUS_ADDR, 32'h4), op(1'b0, STATUS_ADDR)}, results);
+    if (results[0] !== 32'h0) fail($sformatf("CTRL reads %08h, expected done_irq_en clear", results[0]));
+    if (results[1] !== 32'h4) fail($sformatf("STATUS reads %08h after the overlong chunk", results[1]));
+    if (results[3] !== 32'h0) fail($sformatf("STATUS reads %08h after clearing done", results[3]));
+    if (irq !== 1'b0) fail($sformatf("irq is %b after the overlong chunk", irq));
+    $display(revision_b ? "STATUS.overflow stayed clear as the overlong chunk completed"
+                        : "STATUS bit 3 stayed clear through the overlong chunk");
+
+    // Run a normal chunk after the clear
+    send(spread_chunk("after_clear", 200));
+    wait_idle();
+    fabric_step(20);
+    expect_overflow(1'b0, "after a normal chunk");
   endtask
 
   // Eight slabs at alternating x
@@ -986,6 +1178,38 @@ module kmb_tb;
     int fall;
     ready_mode = 1;
     ready_percent = 80;
+
+    // Reset the core among overlong beats, with STATUS.overflow set
+    send(overlong_chunk("overlong_reset", 3400));
+    watch_overflow_rise("overlong_reset");
+    @(posedge core_clk);
+    core_reset_length = 60;
+    core_reset_request = 1'b1;
+    wait (core_reset_request == 1'b0);
+    fall = reset_fall_cycle;
+    $display("core reset with %0d of 3,400 voxels sent", sending_sent);
+
+    // Check that the bit stays through the reset
+    wait (core_cycle >= fall + 2 + 12);
+    fabric_step();
+    expect_overflow(1'b1, "in a core reset");
+    wait (core_cycle >= reset_rise_cycle + 4);
+    fabric_step(20);
+    expect_overflow(1'b1, "after a core reset");
+
+    // Clear it, though the dropped chunk never completes
+    if (fabric_cycle + 2 <= overlong_last_edge + OVERFLOW_REQUEST_CYCLES ||
+        fabric_cycle + 2 <= reset_entry_edge + OVERFLOW_REQUEST_CYCLES)
+      fail("the clear of STATUS.overflow came before the request's limit");
+    ahb_write(STATUS_ADDR, 32'h8);
+    expect_overflow(1'b0, "after clearing it past a core reset");
+    if (revision_b)
+      $display("STATUS.overflow held through the core reset and cleared %0d fabric cycles after the core entered it",
+               fabric_cycle - reset_entry_edge);
+    else
+      $display("STATUS bit 3 stayed clear through the overlong beats and the core reset");
+
+    // Reset in mid-traffic, and check that no reset sets the bit again
     ahb_write(CTRL_ADDR, 32'h2);
     for (int k = 0; k < 4; k++) send(spread_chunk($sformatf("before_reset_%0d", k), 700));
     send(spread_chunk("after_reset", 700));
@@ -1004,6 +1228,7 @@ module kmb_tb;
     fabric_step();
     ahb_read(STATUS_ADDR, value);
     if (value[1:0] != 2'b00) fail($sformatf("STATUS.busy or halted is set in core reset: %08h", value));
+    if (value[3] !== 1'b0) fail($sformatf("STATUS.overflow is set in a core reset: %08h", value));
     wait (core_cycle >= reset_rise_cycle + 4);
     fabric_step();
     begin
@@ -1014,6 +1239,7 @@ module kmb_tb;
       if (results[2] !== 32'h2) fail($sformatf("CTRL reads %08h after a write in the first cycle", results[2]));
       if (results[3] < chunks_before) fail($sformatf("CHUNKS went from %0d to %0d", chunks_before, results[3]));
       if (!results[4][2]) fail("STATUS.done was cleared by a core reset");
+      if (results[4][3] !== 1'b0) fail("STATUS.overflow was set by a core reset");
     end
     wait_idle();
     if (first_accept_after_reset < 0) fail("no ingest beat was accepted after the core reset");
@@ -1049,6 +1275,8 @@ module kmb_tb;
     if (first_accept_after_reset < 0) fail("no ingest beat was accepted after the test-mode reset");
     reset_entry = 2;
     reset_exit = 4;
+    fabric_step(20);
+    expect_read(STATUS_ADDR, 32'h0, 32'h8, "after the test-mode resets");
   endtask
 
   // Fabric reset alone in mid-traffic
@@ -1057,12 +1285,38 @@ module kmb_tb;
     int completed_at_reset;
     int completed_before_window;
     ready_mode = 0;
-    ahb_write(CTRL_ADDR, 32'h2);
+    send(overlong_chunk("overlong_3073", VOXEL_LIMIT + 1));
     for (int k = 0; k < 4; k++) send(spread_chunk($sformatf("traffic_%0d", k), 800));
+
+    // Clear an overflow of one voxel by a fabric reset, with the chunk still in the core
+    // Hold the reset off well past the handshake, because a request still up when the reset
+    // ends sets the bit again.
+    watch_overflow_rise("overlong_3073");
+    wait (!overlong_open);
+    fabric_step();
+    while (fabric_cycle < overlong_last_edge + 40) fabric_step();
+    expect_overflow(1'b1, "before a fabric reset");
+    fabric_rst_n <= 1'b0;
+    chunks_since_fabric_reset = 0;
+    $display("fabric reset %s at core cycle %0d", revision_b ? "with STATUS.overflow set" : "after an overlong chunk",
+             core_cycle);
+    fabric_step(8);
+    fabric_rst_n <= 1'b1;
+    ahb_run({op(1'b0, STATUS_ADDR), op(1'b0, STATUS_ADDR)}, results);
+    if (results[0][31:3] !== '0 || results[1][31:3] !== '0)
+      fail($sformatf("STATUS reads %08h, %08h after a fabric reset", results[0], results[1]));
+    if (irq !== 1'b0) fail("irq is high right after a fabric reset");
+    fabric_step(20);
+    expect_overflow(1'b0, "20 cycles after a fabric reset");
+    $display("STATUS bit 3 clear after the fabric reset and 20 cycles later");
+    ahb_write(CTRL_ADDR, 32'h2);
+
+    // Reset twice more in mid-traffic
     for (int round = 0; round < 2; round++) begin
-      wait (chunks_completed >= 1 + 2 * round && received_beats > 100);
+      wait (chunks_completed >= 2 + 2 * round && received_beats > 100);
       fabric_step();
       if (irq !== 1'b1) fail("irq is not high with STATUS.done and done_irq_en set");
+      if (round == 0) expect_read(STATUS_ADDR, 32'h4, 32'hc, "after the overlong chunk completed past a fabric reset");
 
       // Hold the fabric reset for eight cycles
       completed_before_window = chunks_completed;
@@ -1200,7 +1454,7 @@ module kmb_tb;
     end
     fabric_step(20);
     expect_read(CHUNKS_ADDR, chunks_since_fabric_reset, 32'hffff, "at the end");
-    expect_read(STATUS_ADDR, 32'h4, 32'hffff_fff7, "at the end");
+    expect_read(STATUS_ADDR, 32'h4, 32'hffff_ffff, "at the end");
   endtask
 
   // End the run with its verdict
