@@ -346,7 +346,7 @@ Overflow status in revision B
 An overlong chunk raises a request in the core, which crosses into the fabric domain by a four-phase handshake. ``STATUS.overflow`` and ``irq`` are set while the request is seen there.
 
 - ``STATUS.overflow`` is set within 8 fabric cycles after ingest accepts the first beat that carries a voxel past the 3,072nd. A chunk of 3,073 voxels, with a single such voxel, sets it.
-- The bit is held set until 12 fabric cycles after the chunk's last such beat. A write of one in that time leaves it set. Clear it once ``STATUS.done`` shows that the chunk has completed.
+- The bit is held set while the request is up. The request stays up while ingest accepts such beats in consecutive core cycles, so a write of one then leaves the bit set. It ends at most 12 fabric cycles after the chunk's last such beat, or after the core logic enters reset. A write of one before then may leave the bit set, and a write of one after it clears the bit. Clear it once ``STATUS.done`` shows that the chunk has completed.
 - ``irq`` is ``STATUS.done & CTRL.done_irq_en | STATUS.overflow``, from a flip-flop that changes in the same cycle as the status bits. ``CTRL.done_irq_en`` does not mask the overflow.
 - A core reset alone leaves ``STATUS.overflow`` as it is and sets nothing. An overlong beat accepted fewer than 8 core cycles before the core logic enters reset may be lost.
 - A fabric reset alone clears ``STATUS.overflow`` and ``irq``, and the handshake runs on through it. An overflow whose request is still up when ``fabric_rst_n`` rises sets the bit again, within 4 fabric cycles.
