@@ -61,17 +61,17 @@ First review
      - Revision B with a toggle crossing. A core reset alone returns the toggle to 0, or a fabric reset alone clears the history flop, and the fabric sees a change and raises ``irq`` with no overflow. Two overflow pulses 1.82 ns apart can also be missed by the 2.5 ns fabric clock.
      - High
      - A four-phase request and acknowledge. Revision A keeps the ``STATUS`` read select and write strobe, and places at least eight spare flops near ``kmb_regs`` and ``kmb_ingest``.
-     - ``core_reset`` and ``fabric_reset`` on revision B (an overflow, then each reset alone, checking ``STATUS.overflow`` and ``irq``), sign-off check ``crossings`` on revision B
+     - ``core_reset`` and ``fabric_reset`` on revision B (an overflow, then each reset alone, checking ``STATUS.overflow`` and ``irq``), sign-off check ``crossings`` on revision B (both pass, ``runs/revb.rst``)
    * - R10
      - A repeated coordinate puts equal keys in stream lanes 10 and 11 while list lane 11 holds the same key. Revision B's OR makes lane 11 true and lane 10 false, two selects rise together, and the shift multiplexers merge two windows.
      - Medium
      - The decode gives the last-lane compare priority, so exactly one select is active in both revisions, and the equality comes from the live window registers.
-     - ``repeat`` on revision A and on revision B
+     - ``repeat`` on revision A and on revision B (both pass)
    * - R11
      - Revision B's change 1 with a spare OR gate for each of the twelve decode replicas. Most replicas are 25 to 40 um from a spare cluster, and an OR2 with a 60 to 80 um detour adds 70 to 89 ps at the slow corner against a 60 ps reserve, with no resizing allowed.
      - High
      - Each last-lane compare is built in revision A as ``less | (equal & enable)``, with ``enable`` from a dont_touch tie-low cell. Revision B moves ``enable`` to a spare tie-high cell, and revision A is timed with ``enable`` high.
-     - The enable-high timing pass of revision A (sign-off check ``slack``), revision B's sign-off
+     - The enable-high timing pass of revision A (sign-off check ``slack``), revision B's sign-off (the partition's passes with the same slack as revision A, ``runs/revb.rst``)
    * - R12
      - With the egress registers clocked at the partitions' insertion delay (about 400 ps), clock-to-output and the pin leave 507 ps against 291.
      - Not a fault
@@ -113,7 +113,7 @@ Second review
      - Revision B's request flop in ``kmb_ingest`` is put on a gated leaf clock. The gate closes while the request is high, the flop never sees the acknowledge, and ``irq`` stays asserted.
      - High
      - Spare flops used by revision B take an ungated leaf net of their domain. The spare-cell script places the clusters near ``kmb_regs`` and ``kmb_ingest`` beside ungated leaves.
-     - Checked when revision B is built, by revision B's ``core_reset`` and ``fabric_reset`` runs and its sign-off
+     - Revision B's script takes flops only from clusters on an ungated leaf of their clock (``clknet_leaf_49_core_clk`` and ``clknet_leaf_2_fabric_clk``), and its ``core_reset`` and ``fabric_reset`` runs pass
      - Fixed
    * - C5
      - An evenly spread chunk after a wall. Partition 0 ends the wall with 259 beats waiting, which leave early in the 768-cycle broadcast, egress then idles for 509 cycles, and the 3,840 beats follow, so one interval is 4,349 cycles although alternating chunks average about 3,700.

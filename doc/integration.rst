@@ -119,7 +119,7 @@ In the ``shift`` mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` 
 Hand-off views
 --------------
 
-The Makefile builds these views of the block from the routed top-level database, for revision A and for revision B:
+``make handoff`` builds these views of the block from the routed top-level database, for revision A and for revision B, and collects them under ``build/handoff/A`` and ``build/handoff/B``, with the partition's own views in a folder ``kmb_join`` beside them:
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +131,14 @@ The Makefile builds these views of the block from the routed top-level database,
    * - LEF
      - Abstract with the outline, pins on M4 and M6, and the routing obstructions up to M7
    * - Liberty
-     - Timing view at the slow corner (SS, 0.63 V, 100 C) and at the fast corner, one file each
+     - Timing view at the slow (SS, 0.63 V, 100 C), typical and fast corners, one file each
    * - Netlist
-     - Final Verilog netlist of the top level, with ``kmb_join`` as its own module
+     - Final Verilog netlist of the top level, with ``kmb_join`` as a cell, and the partition's own netlist
    * - SPEF
-     - Extracted parasitics of the top level and of the partition
+     - Extracted parasitics of the top level and of the partition, one file a corner
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes, with the port budgets above
 
 Each Liberty view is written in a session with only its own corner loaded and from constraints without a driving cell, so its arcs hold neither the other corner's delays nor the driver's. The arcs include the block's clock insertion delay. For a flat timing run of the SoC, read both levels' netlists and parasitics instead of the Liberty view. The SRAM model has a typical-only timing view, so every figure through an SRAM is an estimate.
 
-Revision B is a metal-only change of revision A. Its outline, pins, LEF view and port timing budgets are those of revision A, and its register map adds only ``STATUS.overflow``.
+Revision B is a metal-only change of revision A. Its outline, pins, LEF view and port timing budgets are those of revision A, and its register map adds only ``STATUS.overflow``. Its folder also holds the spare-cell maps of both levels (what the change took), the lists of the cells and nets that it changed, and the layer-by-layer comparison of each level's GDS with revision A's.

@@ -497,3 +497,34 @@ What stays frozen
 ~~~~~~~~~~~~~~~~~
 
 No cell is added, moved, resized or swapped, and the placement, the clock tree and the power grid stay as in revision A. Each change is a script on revision A's routed database, proved equivalent to the changed RTL, and signed off again with the same limits and a frozen table. The layer-by-layer comparison of the two GDS files must show changes on metal and via layers only.
+
+Revision B as built
+~~~~~~~~~~~~~~~~~~~
+
+The RTL of revision B is revision A's with the patch ``eco/revb.patch``, which make applies to a copy under ``build/revb/rtl``. The patch changes five files. ``kmb_revb_tie`` holds a tie-high cell, ``kmb_status`` adds the core request flop, ``kmb_regs`` adds the sticky bit, its read and its term in ``irq``, ``kmb_top`` adds the two synchronizers, and ``kmb_sync`` gains a parameter that leaves out the reset. The synchronizer stages and the acknowledge flop of the overflow crossing have no reset, because the spare scan flops have none, and no gate is spent to add one. They run on through a reset of either domain, which is safe because their sources are reset and settle within two cycles.
+
+The metal change is a script at each level, ``flow/kmb_join/revb.tcl`` and ``flow/kmb_top/revb.tcl``, on revision A's routed database. Each script finds its objects by query, reconnects the pins, removes the wires of every net that changed, and routes them again with the global router in incremental mode and the detailed router. It fails if a spare cell it needs is missing or in use, or if the router leaves a marker.
+
+In the partition the enable net of the window decode (15 readers) moves from ``u_window.u_revb_tie.u_tie`` to the nearest free spare tie-high cell, 18.2 um away. The tie-low cell stays in place with its output open.
+
+At the top the change takes 21 spare cells from two clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Domain and leaf
+     - Cells
+     - Function
+   * - The west column cluster nearest the driver of ``overflow_event``
+     - ``core_clk``, an ungated leaf
+     - 3 scan flops, NOR2, OAI21, inverter, BUFx4
+     - Request flop, with next state ``rst_n & (overflow_event | request & ~acknowledge)``, and the acknowledge's two synchronizer stages
+   * - The cluster beside ``kmb_regs``
+     - ``fabric_clk``, an ungated leaf
+     - 4 scan flops, 4 NAND2, 2 AOI21, 2 inverters, BUFx2, BUFx4
+     - The request's two synchronizer stages, the acknowledge flop, the sticky bit, the port buffer of ``ahb_hwdata[3]``, the OR into read data bit 3 ahead of its port buffer, and the OR into the next state of ``irq``
+
+The spare flops have only an inverted output, so the sticky bit, the first request stage, the acknowledge flop and the second acknowledge stage hold the inverse of their RTL value. The two clusters stand about 200 um apart. An SDFHx1 output driving that distance reached 377 ps of slew at SS against the 320 ps limit, so a spare BUFx4 drives each crossing wire. The core flops join scan chain 0 and the fabric flops chain 15, each in data order ahead of a flop of the same domain, so that a first synchronizer stage feeds only the second. The script writes the chain list of revision B for the scan shift check.
+
+The script picks each cluster by query: it takes only clusters whose spare flops sit on a leaf net of the ungated tree of the right clock, and of those the one nearest the logic it serves.

@@ -206,11 +206,24 @@ Every other survivor passes all eleven runs, and each is explained below. At the
 
 Sign-off's whole runs on the present layouts drew their own mutants: the partition's run 4 (commit b5601fb) caught 29 of 30 and 16 of 20, with the survivors 30, 90, 92 and 100 above; the top's second run (commit cdfdcae) caught 28 of 30, with 2 more proved equivalent, and 18 of 20, with 1 set aside. Its survivors are 5 (as 6 above, in partition 2), 97 (as 98 above) and 106 (as above), and one new one, 24: the test-mode inverter's output stuck at 1 at the bypass cell of reset copy 5 (``kmb_reset_sync``, ``test_mode_n``). In functional mode ``test_mode`` is low and the inverter's output is 1 anyway. In test mode the mutant lets ``hold_stage2[5]`` through beside ``core_rst_n``, so the copy that resets ``u_join3`` stays out of reset for up to two clocks after ``core_rst_n`` falls. The bench's only test-mode reset lasted eight cycles, in which the synchronizer catches up within two, so none of its runs could see this. The run ``core_reset`` now adds a one-cycle core reset in test mode, in mid-traffic, after the eight-cycle one (commit 494c302). With the mutation applied by hand to a copy of ``kmb_reset_sync`` (input ``B1`` of copy 5 tied to 1), ``u_join3`` misses that reset and the run fails with 142 pair differences in the next chunk and stray beats after it; the unmutated RTL passes. Sign-off's own mutant run has not yet been repeated on that bench.
 
+Revision B
+----------
+
+Revision B's RTL is revision A's with ``eco/revb.patch`` applied to a copy. Its sign-off configurations (``signoff/kmb_join_revb.toml``, ``signoff/kmb_top_revb.toml``) run the same eleven runs with ``+revision=B`` added, so the scoreboard expects the walk that advances both windows on equal maxima, and the runs check ``STATUS.overflow`` against the Frostline-KMB interface (section Overflow status in revision B):
+
+- ``repeat``: the bit and ``irq`` are clear before the first overlong beat and set from 8 fabric cycles after it, with ``CTRL.done_irq_en`` clear. A write of one while overlong beats arrive in consecutive core cycles leaves the bit set. A write of one that takes effect 13 fabric cycles after the last overlong beat, before the chunk completes, clears it, and the chunk's completion does not set it again. A following normal chunk leaves it clear.
+- ``short``: the chunk of exactly 3,072 voxels leaves the bit clear.
+- ``core_reset``: an overlong chunk sets the bit, and a core reset among its overlong beats leaves it and ``irq`` set. A write of one more than 12 fabric cycles later clears it, and the later core resets set nothing.
+- ``fabric_reset``: a chunk of exactly 3,073 voxels sets the bit, a fabric reset clears it and ``irq``, and the chunk's completion after the reset sets nothing.
+- ``regs``: the whole ``STATUS`` word is compared at the end.
+
+In revision A the same stimulus must leave bit 3 at 0 and ``irq`` unaffected. The first version of these checks held the design to a hold of 12 fabric cycles after the last overlong beat, which an earlier wording of the interface promised. The design holds the bit only while the crossing's request is up, about 3 fabric cycles after the last beat, so ``repeat`` failed on revision B with 5 errors. The design follows the plan here (the sticky bit is set on the synchronized request), so the interface text was corrected, and the check of a write 6 cycles after the last beat, whose outcome the corrected text leaves open, was replaced by the check of a write 13 cycles after it. Both revisions pass all eleven runs with the final bench (commit edabfec).
+
 Open points
 -----------
 
 - The top's fourth whole run (commit 3915f2a) caught 29 of 30, with 2 more proved equivalent, and 18 of 20 of the control draw, with 1 set aside; mutant 24 is caught there by the run ``core_reset``. Its survivors are 5 and, in the control draw, 97 and 106, all discussed above.
 - Eight mutants survive in the runs of the table above, three at the top and five at the partition level, and sign-off's own draw on the top of commit cdfdcae left mutant 24, which the one-cycle test-mode reset of the run ``core_reset`` now catches in a hand-made copy of the mutation. Each is explained above, but none is proved, because sign-off's proof was killed at the top and reached no answer within its time at the partition level. Mutants 98 (top) and 90 (partition) change only when a beat leaves, and no check of the bench can see that, because the specification leaves the timing free within the goal.
-- The bench runs are over sign-off's 40 s guide on a loaded machine. ``signoff run signoff/kmb_top.toml --only lock,design,bench`` on commit cd1c366 measured 44 s for the eleven runs, with the machine's load at 11 to 14 on 15 cores. Its CPU times were 19.7 s for ``workload``, 4.0 s for ``short``, 3.8 s for ``sparse``, 3.4 s for ``repeat`` and 2.5 s or less for each of the other seven. The backlog check of ``sparse`` costs about 3 s of this, mostly in its 6,000-cycle stall. A smaller backlog chunk with a shorter stall would save about 1 s.
-- Revision B is not run. The bench takes ``+revision=B``, but no sign-off configuration of revision B exists yet, so its walk with equal maxima, ``STATUS.overflow`` and the resets of design review finding R9 are untested.
+- The eleven runs sit close to sign-off's guide of 40 s together on a loaded machine. With the revision B checks (commit edabfec), sign-off's ``rtl_simulation_s`` read 35.8 s for revision A and 31.2 s for revision B at a load average of about 8.5 on 15 cores, and 26.6 s for revision B on a quieter machine. The checks added 6.1% of simulated cycles. ``workload`` alone takes 13 to 16 s.
+- A whole sign-off run of revision B at each level judges its bench, coverage and mutants on the patched RTL (``runs/revb.rst``). The partition's revision B run covered 400 of 400 lines and 125 of 125 branches, as revision A's, since the patch changes only the tie cell there. It left one new mutant alive, 3 (``equal_enable`` stuck at 1 in a stream decode replica), which cannot differ in revision B because that input is the tie-high cell's constant 1; sign-off did not prove it.
 - Coverage counts the RTL only as the bench reaches it in place. The partition's ports are driven only in the ways that the top drives them, so behaviour that the top never asks for, such as a broadcast during a join, is neither covered nor checked.
