@@ -12,6 +12,19 @@ kmb_join,setup_slack_ns,0.01457
 kmb_join,synth_cells,53162
 kmb_join,timed_endpoints,57362
 kmb_join,wire_length_um,650229
+kmb_join_revb,bench_chunk_cycles,3842
+kmb_join_revb,cell_area_um2,10459.2
+kmb_join_revb,core_area_um2,25193.8
+kmb_join_revb,die_area_um2,26320.5
+kmb_join_revb,excepted_endpoints,0
+kmb_join_revb,exceptions,2
+kmb_join_revb,hold_slack_ns,0.005616
+kmb_join_revb,period_ns,0.909
+kmb_join_revb,power_mw,84.2637
+kmb_join_revb,setup_slack_ns,0.01457
+kmb_join_revb,synth_cells,53051
+kmb_join_revb,timed_endpoints,57362
+kmb_join_revb,wire_length_um,650241
 kmb_top,bench_chunk_cycles,3842
 kmb_top,cell_area_um2,12871.1
 kmb_top,core_area_um2,206121

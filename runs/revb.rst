@@ -1,0 +1,100 @@
+Revision B
+==========
+
+Revision B is the metal-only change of revision A: both windows advance on equal maxima in each partition, and a sticky overflow bit at the top. The RTL is revision A's with ``eco/revb.patch``, and each level's change is a script on revision A's routed database (``flow/kmb_join/revb.tcl``, ``flow/kmb_top/revb.tcl``; doc/plan.rst, section Revision B as built). Both scripts run in seconds, so every figure below comes from the routed database of revision A at commit 3915f2a (top) and b5601fb (partition), whose layouts the change leaves in place.
+
+Partition
+---------
+
+The window decode's enable net, with 15 readers, moves from ``u_window.u_revb_tie.u_tie`` (tie-low, at 2.94, 113.81 um) to the spare tie-high cell ``spare_4_18``, 18.2 um away. One net is routed again, on M2 to M5. The flow's routed timing before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Setup at SS (flow)
+     - +10.8 ps
+     - +7.2 ps
+   * - Hold at FF (flow)
+     - +6.7 ps
+     - +6.7 ps
+   * - Router markers
+     - 0
+     - 0
+   * - Setup and hold in sign-off
+     - +14.6 ps, +5.6 ps (run 4)
+     - +14.6 ps, +5.6 ps (run 2 below)
+
+Both revisions' worst setup path runs from ``part_index[1]`` to ``u_ctrl.delta[1]``. It lost 3.6 ps in the flow's extraction after the enable net was routed again beside it, and sign-off's own extraction shows no change.
+
+The first whole run of revision B (build/signoff/kmb_join_revb.full1) read the bench while its revision B checks were being written in the working tree, and failed ``bench`` and ``coverage`` on a check that the corrected interface text no longer makes (doc/verification.rst, section Revision B). It does not count. The second run, on commit 3574376 with the final bench (``signoff run signoff/kmb_join_revb.toml -j 6 --record``, build/signoff/kmb_join_revb.full2, 27 minutes), ended::
+
+    PASS  frozen       7 of 7 items passed, 234 s
+    PASS  slack        36 of 36 items passed, 512 s
+    PASS  equiv        6 of 6 items passed, 524 s
+    PASS  coverage     4 of 4 items passed, 722 s
+    PASS  rtl          6 of 6 items passed, 996 s
+    PASS  bench        14 of 14 items passed, 1058 s
+    PASS  drc          3 of 3 items passed, 1407 s
+    PASS  ir           2 of 2 items passed, 1505 s
+    PASS  mutants      2 of 2 items passed, 1625 s
+    figures: bench_chunk_cycles=3842 synth_cells=53051 die_area_um2=26321 core_area_um2=25194 cell_area_um2=10459 wire_length_um=6.5024e+05 power_mw=84.264 period_ns=0.909 setup_slack_ns=0.01457 hold_slack_ns=0.005616 ...
+    SIGNOFF PASS kmb_join_revb: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+The frozen check found no change of ports, clock tree, placement, base layers, pins, pin order or outline; it counts one cell added and one removed (the enable net's driver) and one net routed again. Coverage is 100% of lines and branches with the same exclusion as revision A. Mutants: 28 of 30 caught, 1 proved equivalent, and 16 of 20 of the control draw. The survivors are 30, 90, 92, 94 and 100 of revision A (doc/verification.rst) and one new one, 3: ``equal_enable`` stuck at 1 in stream decode replica 0. In revision B that input is the tie-high cell's output, a constant 1, so the mutant changes nothing; sign-off did not prove it.
+
+Top level
+---------
+
+The overflow status takes 21 spare cells: 3 flops and 4 gates of the west column cluster 8, on the ungated leaf ``clknet_leaf_49_core_clk``, and 4 flops and 10 gates of cluster 37 beside ``kmb_regs``, on the ungated leaf ``clknet_leaf_2_fabric_clk``. The script routes 42 nets again. Its list of cells and pins is ``build/kmb_top_revb/revb_changes.txt``; the maps are ``revb_spare_map_kmb_top.png`` and ``revb_spare_map_kmb_join.png`` beside this file.
+
+The first trial drove the two crossing wires, about 200 um each between the clusters, from the spare flops' own outputs. The routed report at SS then showed 7 slew misses, the worst 376.8 ps at the first request stage's D pin against 320 ps, on 20.8 fF of wire. The script now takes a spare BUFx4 on each crossing wire, in the driving flop's cluster, and the routed reports show no slew, capacitance or fanout miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, routed)
+     - Revision A
+     - Revision B
+   * - Setup at SS, functional mode
+     - +2.6 ps
+     - +2.6 ps
+   * - Hold at SS and FF, functional mode
+     - +21.9 ps, +6.0 ps
+     - +21.9 ps, +6.0 ps
+   * - Hold at SS and FF, shift mode
+     - +23.3 ps, +8.5 ps
+     - +23.3 ps, +8.5 ps
+   * - Slew misses at SS
+     - 0
+     - 0 (7 in the first trial)
+   * - Router markers
+     - 0
+     - 0
+   * - Scan shift through every chain
+     - 16 of 16
+     - 16 of 16; chain 0 holds 3 more flops, chain 15 four more
+
+Before the whole run, ``signoff run signoff/kmb_top_revb.toml --only frozen,structure,crossings`` and ``--only equiv,rtl`` passed (build/signoff/kmb_top_revb.quick and .equiv): the crossing check takes the new request and acknowledge as synchronized in two stages, and the RTL check pairs the spare flops with the patch's registers, four of which the flops hold inverted.
+
+Layer-by-layer comparison
+-------------------------
+
+``flow/common/xor.py`` compares each level's GDS of revision A with revision B's, layer by layer, in tiles of 25 um. Only metal and via layers differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers that differ (shapes)
+     - Other layers
+   * - ``kmb_join``
+     - M2 (8), V1 (4), V2 (13), M3 (16), V3 (19), M4 (9), V4 (5), M5 (2)
+     - 26 layers, no difference
+   * - ``kmb_top``
+     - M2 (222), V1 (152), V2 (328), M3 (224), V3 (183), M4 (95), V4 (50), M5 (36), V5 (28), M6 (22), V6 (20), M7 (8)
+     - 27 layers, no difference
+
+The top's comparison includes the four partitions, whose cells hold the partition's change. Each took 45 s (partition) and 5.5 minutes (top) on 4 threads.
