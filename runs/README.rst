@@ -276,3 +276,43 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 0 router markers, no DRC marker
      - 12,871
      - top-signoff.rst
+   * - kmb_join
+     - 63e1f73
+     - revision B metal change on the routed partition, GDS
+     - +7.2
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 10,459 (sign-off)
+     - revb.rst
+   * - kmb_join
+     - 3574376
+     - revision B whole sign-off run 2: SIGNOFF PASS
+     - +14.6 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker
+     - 10,459
+     - revb.rst
+   * - kmb_top
+     - uncommitted script before a5aacbd
+     - revision B metal change, first trial with unbuffered crossing wires
+     - +2.6
+     - 0
+     - +21.9 (SS), +6.0 (FF)
+     - 0
+     - 0; 7 slew misses, worst 376.8 ps against 320
+     - 12,871
+     - revb.rst
+   * - kmb_top
+     - a5aacbd
+     - revision B metal change with the crossing wires buffered, GDS
+     - +2.6
+     - 0
+     - +21.9 (SS), +6.0 (FF)
+     - 0
+     - 0
+     - 12,871
+     - revb.rst

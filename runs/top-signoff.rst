@@ -182,3 +182,13 @@ Figures (``--record``, in runs/signoff.csv)::
     bench_chunk_cycles=3842 synth_cells=60584 die_area_um2=2.089e+05 core_area_um2=2.0612e+05 cell_area_um2=12871 wire_length_um=9.2459e+05 power_mw=416.07 period_ns=0.909 setup_slack_ns=0.003845 hold_slack_ns=0.008372 timed_endpoints=74686 exceptions=16 excepted_endpoints=102 max_delays_ns=10.909
 
 The DRC deck runs on a sample of windows at its default seed, so the 1,716 windows that it did not draw are not judged by this run.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit b38cf2f, with an empty build folder, on 6 cores for each sign-off run. It rebuilt the partition and the top from synthesis to GDS, ran each level's whole sign-off and then the project's own checks and targets. That commit predates revision B, so the run covers revision A alone.
+
+- The partition's run ended ``SIGNOFF PASS kmb_join: 27 passed``.
+- The top's run was stopped by the machine's out-of-memory handling 13 minutes in, after ``bench``, ``equiv`` and ``crossings`` had passed, because a sign-off run of revision B's partition had been started beside it. It was started again alone and stopped by hand to make room for revision B's runs, so this make run holds no whole top verdict.
+- ``make checks`` and ``make targets`` passed every item (scan shift 16 of 16 at each level, reset, floorplan, equivalence, flat timing, clock, layout and drop targets).
+- The rebuilt DEFs and netlists of both levels are identical, apart from their header and date lines, to those that the partition's run 4 and the top's run 4 judged, so the top's run 4 (**SIGNOFF PASS**) stands for this build.
