@@ -32,7 +32,7 @@ JOIN_REVB_RTL = $(patsubst rtl/%,$(REVB_RTL_DIR)/%,$(JOIN_RTL))
 join_revb_env = $(join_env) BUILD_DIR=$(JOIN_REVB_DIR)
 
 .PHONY: kmb_join_revb
-kmb_join_revb: $(JOIN_REVB_DIR)/final.gds $(JOIN_REVB_DIR)/final.png $(JOIN_REVB_DIR)/synth.v \
+kmb_join_revb: $(JOIN_REVB_DIR)/final.gds $(JOIN_REVB_DIR)/final.png $(JOIN_REVB_DIR)/synth.v $(JOIN_REVB_DIR)/final_summary.txt \
   $(foreach corner,slow typical fast,$(JOIN_REVB_DIR)/views/kmb_join_$(corner).lib) \
   $(foreach mode,func shift,$(foreach corner,slow fast,$(JOIN_REVB_DIR)/final_$(mode)_$(corner).txt))
 
@@ -50,6 +50,10 @@ $(JOIN_REVB_DIR)/6_final.odb $(JOIN_REVB_DIR)/final.def $(JOIN_REVB_DIR)/final.v
 	mkdir -p $(JOIN_REVB_DIR)
 	$(call timed,$(JOIN_REVB_DIR),6_final,$(join_revb_env) REVB_FROM=$(JOIN_DIR)/6_final.odb \
 	  $(PNR_RUN) flow/kmb_join/revb.tcl)
+
+# Router markers and antennas of the changed partition, for the flow gate
+$(JOIN_REVB_DIR)/final_summary.txt: $(JOIN_REVB_DIR)/6_final.odb flow/kmb_join/revb_summary.tcl
+	$(call timed,$(JOIN_REVB_DIR),final_summary,$(join_revb_env) $(PNR_RUN) flow/kmb_join/revb_summary.tcl)
 
 $(JOIN_REVB_DIR)/final.png: $(JOIN_REVB_DIR)/final.def flow/common/picture.tcl
 	$(call timed,$(JOIN_REVB_DIR),final_picture,$(join_revb_env) PICTURE_DEF=$< PICTURE_FILE=$@ \
