@@ -79,6 +79,29 @@ The first trial drove the two crossing wires, about 200 um each between the clus
 
 Before the whole run, ``signoff run signoff/kmb_top_revb.toml --only frozen,structure,crossings`` and ``--only equiv,rtl`` passed (build/signoff/kmb_top_revb.quick and .equiv): the crossing check takes the new request and acknowledge as synchronized in two stages, and the RTL check pairs the spare flops with the patch's registers, four of which the flops hold inverted.
 
+The whole run (``signoff run signoff/kmb_top_revb.toml -j 6 --record``, build/signoff/kmb_top_revb.full2, 84 minutes) judged this layout at commit 7461145 on the partition's revision B views and GDS. A first attempt (kmb_top_revb.full1) was stopped by the machine's memory 13 minutes in, when a proof grew to 30 GB beside the 17 GB sign-off process; the second ran with a 24 GB swap file added to the machine. It ended::
+
+    PASS  frozen       7 of 7 items passed, 359 s
+    PASS  equiv        6 of 6 items passed, 508 s
+    PASS  slack        42 of 42 items passed, 678 s
+    PASS  crossings    8 of 8 items passed, 694 s
+    PASS  bench        15 of 15 items passed, 864 s
+    PASS  coverage     4 of 4 items passed, 943 s
+    PASS  rtl          6 of 6 items passed, 1859 s
+    PASS  ir           2 of 2 items passed, 1896 s
+    PASS  clocks       16 of 16 items passed, 1923 s
+    PASS  routing      6 of 6 items passed, 3063 s
+    PASS  mutants      2 of 2 items passed, 4450 s
+    PASS  drc          3 of 3 items passed, 5001 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail kmb_join: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: bench_chunk_cycles=3842 synth_cells=60724 ... cell_area_um2=12871 power_mw=77.482 period_ns=0.909 setup_slack_ns=0.003845 hold_slack_ns=0.008372 ...
+    SIGNOFF FAIL kmb_top_revb (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Every check of the top itself passed: setup +3.8 ps at SS and hold +8.4 ps at FF as in revision A's run 4, port registers within 33.6 ps of the mean (45.45 allowed), clock pin slew 45.8 ps at TT, drop 0.27% (VDD) and 0.25% (VSS), no DRC marker on the 429 windows drawn, coverage 100% of lines and branches, mutants 29 of 30 with 2 proved equivalent and 18 of 20 of the control draw (survivors 5, 97 and 106, as in revision A), and the frozen check with no change of ports, clock tree, placement, base layers, pins, pin order or outline and 44 nets routed again.
+
+``levels`` failed because the partition's GDS had been written again after its passing run 2. The partition's GDS script was changed at commit 2516871 to fail on a missing cell layout (it ended with status 0 before), and make wrote every GDS again with it between the partition's run and the top's. The shapes are the same, but the file's header dates differ, so no partition run had judged that file. The partition's third run, on the GDS that the top read, follows below; a whole top run has not been repeated.
+
 Layer-by-layer comparison
 -------------------------
 
