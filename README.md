@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-This is revision A. Both levels are signed off: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B is not started. See [Status](#status).
+Revision A is signed off at both levels: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B, the metal-only respin, is built as a script on revision A's routed database at each level. Its partition passed its whole sign-off run (**SIGNOFF PASS**, 28 checks with the frozen check, run 2, commit 3574376), and its top passed 29 of the 30 checks of its whole run (run 2, commit 7461145). The top's `levels` check failed, because the partition's GDS was written again, with the same shapes, after the partition's passing run, so revision B's top is **not signed off** yet (`signoff/pending`, `runs/revb.rst`). See [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here.
 
@@ -33,6 +33,10 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 | Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.43%, 38.9 um routed | floorplan check on the routed levels, b5601fb and 3915f2a |
 | Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 4) | sign-off |
 | Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
+| Revision B, partition | metal only, signed off with the same limits | **SIGNOFF PASS**, 28 checks; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins | partition revision B run 2, 3574376 (`runs/revb.rst`) |
+| Revision B, top | metal only, signed off with the same limits | 29 of 30 checks pass, **not signed off**: `levels` open (the partition's GDS was written again after its run); setup +3.8 ps, hold +8.4 ps, no change of placement, clock tree, base layers or pins, 44 nets routed again | top revision B run 2, 7461145 (`runs/revb.rst`) |
+| Revision B, spare cells taken | at most 30 gates a change, from cells already placed | partition 1 (a tie-high cell); top 21 (7 flops, 14 gates), in two clusters on ungated leaves | `revb_changes.txt` of each level, maps in `runs/revb_spare_map_*.png` |
+| Revision A against B, layer by layer | changes on metal and via layers only | partition M2 to M5 and V1 to V4; top M2 to M7 and V1 to V6; no other layer differs | `flow/common/xor.py` (`runs/revb.rst`) |
 | Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | sign-off run 4 |
 | Top size (estimate) | about 35,000 instances | 60,584 synthesized standard cells | top synthesis, 3915f2a |
 
@@ -46,13 +50,17 @@ The top's fourth whole run (commit 3915f2a, 70 minutes on 6 cores) closed the th
 
 Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the output registers) and hold +8.4 ps at FF in sign-off. The top's layout moves a good deal with small changes upstream of routing (one trial of the power grid, not kept, ended its routed repair at -52.8 ps), which is why the last three fixes are stages on the routed design.
 
-`.ci/run` on a clean clone of commit 1250767, with an empty HOME, passed all 16 steps in about 52 minutes; both levels' routed DEFs came out identical to the ones that the sign-off runs judged.
+`.ci/run` on a clean clone of commit 1250767, with an empty HOME, passed all 16 steps in about 52 minutes; both levels' routed DEFs came out identical to the ones that the sign-off runs judged. `make signoff` on a clean clone of commit b38cf2f, before revision B, rebuilt both levels, passed the partition's whole run and every own check and target, and came out with DEFs and netlists identical to those of the passing runs; its top run was stopped by memory, because another sign-off ran beside it (`runs/top-signoff.rst`).
 
-Open (`signoff/pending` is empty):
+Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, and the GDS comparison finds changes on metal and via layers alone. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B). `make handoff` collects both revisions' GDS, abstracts, Liberty for three corners, netlists, parasitics and constraints of both levels, with the spare-cell maps and the GDS comparison.
 
+Open (`signoff/pending` lists the first item):
+
+- Revision B's top is not signed off. Its whole run 2 passed every check but `levels`, which found no partition run on the partition's GDS, because make wrote that GDS again (same shapes, new header dates) after the partition's passing run 2. The partition's run 3 judges the GDS as it stands; a whole top run on it has not followed.
 - In sign-off's own draws, one mutant of the main draw survives at each level (5 at the top, in run 4; 30 in the partition, in its run 4), with two of the top's control draw (97 and 106, and one set aside) and three of the partition's (90, 92, 100); each is argued to be equivalent in `doc/verification.rst`, none is proved, since sign-off's proof ran out of memory at the top and out of time at the partition level.
 - The DRC deck judges a sample of 429 of the top's 2,145 windows (its default draw); the others are not judged.
-- Revision B (the ECO, its sign-off configurations and the spare-cell map) is not started.
+- Revision B's partition leaves one more mutant alive, 3 (the enable input stuck at 1, which is the tie-high cell's constant in revision B); it is argued, not proved.
+- The top's whole sign-off runs need more memory than this 47 GB machine has when anything else runs beside them; revision B's top run used a 24 GB swap file.
 
 ## Using it
 
@@ -60,14 +68,17 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: the reference model's self-check, then the testbench as sign-off judges it, at both levels |
+| `make test` | The test command: the reference model's self-check, then the testbench as sign-off judges it, at both levels, on revision A's RTL and on revision B's |
 | `make coverage`, `make mutants` | Sign-off's coverage and mutant checks at both levels |
 | `make kmb_join` | The partition from synthesis to GDS, views and routed timing |
 | `make kmb_top` | The top from synthesis through detailed routing to GDS and routed timing, on the partition's views |
 | `make kmb_join-early`, `make kmb_top-early` | Sign-off's early check of a placed level, each failed check held to `signoff/pending` by `scripts/signoff_gate.py` (bad-input tests: `tests/gate/run_tests.sh`) |
 | `make check-scan check-reset check-floorplan check-equiv` | The project's own checks: scan shift, four-state reset, floorplan and scan targets, equivalence |
 | `make targets`, `make test-targets` | The targets that sign-off leaves to the project (flat timing, clock insertion and port registers, SLVT share, utilization, channels, pins, spares, IR-drop split) and their bad-input tests |
-| `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, and the project's own checks; outside CI |
+| `make kmb_join_revb`, `make kmb_top_revb` | Revision B: the metal change on each level's routed database, then its GDS, views and routed timing |
+| `make check-scan-revb`, `make test-xor` | Scan shift through revision B's chains; bad-input tests of the GDS comparison |
+| `make handoff` | Both revisions' hand-off views under `build/handoff`, with the spare-cell maps and the layer-by-layer comparison of A against B |
+| `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, for revision A and then revision B, the project's own checks and the hand-off; outside CI |
 
 `.ci/run` runs these in turn (all but `make signoff`) and holds each miss to `signoff/pending`. Build outputs go to `build/`. Each source file takes back the date of its last change of content at every make, so a new checkout redoes only the stages whose inputs changed. Each level also records its layout settings (the `TOP_*` and `JOIN_*` variables), so that a changed one redoes that level.
 
@@ -82,5 +93,6 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 | `flow/` | Layout scripts by level and stage |
 | `checks/`, `scripts/` | The project's own checks |
 | `tools/` | Everything that names the design tools: make settings, the synthesis script, hooks, the equivalence driver |
-| `signoff/`, `design.json`, `designs/` | Sign-off configuration, locked limits and open items |
+| `signoff/`, `design.json`, `designs/` | Sign-off configuration of both revisions, locked limits and open items |
+| `eco/` | Revision B: the RTL patch and its make rules |
 | `runs/` | Table of runs, run records and pictures |
