@@ -100,7 +100,7 @@ The whole run (``signoff run signoff/kmb_top_revb.toml -j 6 --record``, build/si
 
 Every check of the top itself passed: setup +3.8 ps at SS and hold +8.4 ps at FF as in revision A's run 4, port registers within 33.6 ps of the mean (45.45 allowed), clock pin slew 45.8 ps at TT, drop 0.27% (VDD) and 0.25% (VSS), no DRC marker on the 429 windows drawn, coverage 100% of lines and branches, mutants 29 of 30 with 2 proved equivalent and 18 of 20 of the control draw (survivors 5, 97 and 106, as in revision A), and the frozen check with no change of ports, clock tree, placement, base layers, pins, pin order or outline and 44 nets routed again.
 
-``levels`` failed because the partition's GDS had been written again after its passing run 2. The partition's GDS script was changed at commit 2516871 to fail on a missing cell layout (it ended with status 0 before), and make wrote every GDS again with it between the partition's run and the top's. The shapes are the same, but the file's header dates differ, so no partition run had judged that file. The partition's third run, on the GDS that the top read, follows below; a whole top run has not been repeated.
+``levels`` failed because the partition's GDS had been written again after its passing run 2. The partition's GDS script was changed at commit 2516871 to fail on a missing cell layout (it ended with status 0 before), and make wrote every GDS again with it between the partition's run and the top's. The shapes are the same, but the file's header dates differ, so no partition run had judged that file. The partition's third run (build/signoff/kmb_join_revb.full3, commit 96a66ff, 28 minutes) judged the GDS as it stands and ended ``SIGNOFF PASS kmb_join_revb: 28 passed``, with the same figures as run 2. ``signoff run signoff/kmb_top_revb.toml --only levels`` then passed its ``kmb_join`` item and asked for the open row to be removed, since nothing failed under it any more. A third whole top run followed (below).
 
 Layer-by-layer comparison
 -------------------------
@@ -120,4 +120,4 @@ Layer-by-layer comparison
      - M2 (222), V1 (152), V2 (328), M3 (224), V3 (183), M4 (95), V4 (50), M5 (36), V5 (28), M6 (22), V6 (20), M7 (8)
      - 27 layers, no difference
 
-The top's comparison includes the four partitions, whose cells hold the partition's change. Each took 45 s (partition) and 5.5 minutes (top) on 4 threads.
+The top's comparison includes the four partitions, whose cells hold the partition's change. The same figures came from the GDS written before and after the GDS script's change of commit 2516871. ``make handoff`` collects the reports with both revisions' views; its collection step and the scripts behind it were run one by one (52 files under build/handoff), not yet as one make call.

@@ -50,7 +50,7 @@ The top's fourth whole run (commit 3915f2a, 70 minutes on 6 cores) closed the th
 
 Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the output registers) and hold +8.4 ps at FF in sign-off. The top's layout moves a good deal with small changes upstream of routing (one trial of the power grid, not kept, ended its routed repair at -52.8 ps), which is why the last three fixes are stages on the routed design.
 
-`.ci/run` on a clean clone of commit 1250767, with an empty HOME, passed all 16 steps in about 52 minutes; both levels' routed DEFs came out identical to the ones that the sign-off runs judged. `make signoff` on a clean clone of commit b38cf2f, before revision B, rebuilt both levels, passed the partition's whole run and every own check and target, and came out with DEFs and netlists identical to those of the passing runs; its top run was stopped by memory, because another sign-off ran beside it (`runs/top-signoff.rst`).
+`.ci/run` on a clean clone of commit 1250767, with an empty HOME, passed all 16 steps in about 52 minutes; both levels' routed DEFs came out identical to the ones that the sign-off runs judged. On a clean clone of commit f59283a, with revision B's steps, it passed 21 of 22 steps, revision B's flows, gates, bench and scan shift among them; the mutant step stopped when this machine's disk filled during the run, and was not repeated. `make signoff` on a clean clone of commit b38cf2f, before revision B, rebuilt both levels, passed the partition's whole run and every own check and target, and came out with DEFs and netlists identical to those of the passing runs; its top run was stopped by memory, because another sign-off ran beside it (`runs/top-signoff.rst`).
 
 Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, and the GDS comparison finds changes on metal and via layers alone. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B). `make handoff` collects both revisions' GDS, abstracts, Liberty for three corners, netlists, parasitics and constraints of both levels, with the spare-cell maps and the GDS comparison.
 
