@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-Revision A is signed off at both levels: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B, the metal-only respin, is built as a script on revision A's routed database at each level. Its partition passed its whole sign-off run (**SIGNOFF PASS**, 28 checks with the frozen check, run 2, commit 3574376), and its top passed 29 of the 30 checks of its whole run (run 2, commit 7461145). The top's `levels` check failed, because the partition's GDS was written again, with the same shapes, after the partition's passing run, so revision B's top is **not signed off** yet (`signoff/pending`, `runs/revb.rst`). See [Status](#status).
+Revision A is signed off at both levels: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B, the metal-only respin, is built as a script on revision A's routed database at each level. Its partition passed its whole sign-off run (**SIGNOFF PASS**, 28 checks with the frozen check, run 3, commit 96a66ff), and its top passed 29 of the 30 checks of its whole run (run 2, commit 7461145). The top's `levels` check failed, because the partition's GDS was written again, with the same shapes, after the partition's passing run, so revision B's top is **not signed off** yet (`signoff/pending`, `runs/revb.rst`). See [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here.
 
@@ -33,7 +33,7 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 | Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.43%, 38.9 um routed | floorplan check on the routed levels, b5601fb and 3915f2a |
 | Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 4) | sign-off |
 | Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
-| Revision B, partition | metal only, signed off with the same limits | **SIGNOFF PASS**, 28 checks; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins | partition revision B run 2, 3574376 (`runs/revb.rst`) |
+| Revision B, partition | metal only, signed off with the same limits | **SIGNOFF PASS**, 28 checks; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins | partition revision B runs 2 (3574376) and 3 (96a66ff, on the GDS as it stands) (`runs/revb.rst`) |
 | Revision B, top | metal only, signed off with the same limits | 29 of 30 checks pass, **not signed off**: `levels` open (the partition's GDS was written again after its run); setup +3.8 ps, hold +8.4 ps, no change of placement, clock tree, base layers or pins, 44 nets routed again | top revision B run 2, 7461145 (`runs/revb.rst`) |
 | Revision B, spare cells taken | at most 30 gates a change, from cells already placed | partition 1 (a tie-high cell); top 21 (7 flops, 14 gates), in two clusters on ungated leaves | `revb_changes.txt` of each level, maps in `runs/revb_spare_map_*.png` |
 | Revision A against B, layer by layer | changes on metal and via layers only | partition M2 to M5 and V1 to V4; top M2 to M7 and V1 to V6; no other layer differs | `flow/common/xor.py` (`runs/revb.rst`) |
