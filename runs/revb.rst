@@ -100,7 +100,21 @@ The whole run (``signoff run signoff/kmb_top_revb.toml -j 6 --record``, build/si
 
 Every check of the top itself passed: setup +3.8 ps at SS and hold +8.4 ps at FF as in revision A's run 4, port registers within 33.6 ps of the mean (45.45 allowed), clock pin slew 45.8 ps at TT, drop 0.27% (VDD) and 0.25% (VSS), no DRC marker on the 429 windows drawn, coverage 100% of lines and branches, mutants 29 of 30 with 2 proved equivalent and 18 of 20 of the control draw (survivors 5, 97 and 106, as in revision A), and the frozen check with no change of ports, clock tree, placement, base layers, pins, pin order or outline and 44 nets routed again.
 
-``levels`` failed because the partition's GDS had been written again after its passing run 2. The partition's GDS script was changed at commit 2516871 to fail on a missing cell layout (it ended with status 0 before), and make wrote every GDS again with it between the partition's run and the top's. The shapes are the same, but the file's header dates differ, so no partition run had judged that file. The partition's third run (build/signoff/kmb_join_revb.full3, commit 96a66ff, 28 minutes) judged the GDS as it stands and ended ``SIGNOFF PASS kmb_join_revb: 28 passed``, with the same figures as run 2. ``signoff run signoff/kmb_top_revb.toml --only levels`` then passed its ``kmb_join`` item and asked for the open row to be removed, since nothing failed under it any more. A third whole top run followed (below).
+``levels`` failed because the partition's GDS had been written again after its passing run 2. The partition's GDS script was changed at commit 2516871 to fail on a missing cell layout (it ended with status 0 before), and make wrote every GDS again with it between the partition's run and the top's. The shapes are the same, but the file's header dates differ, so no partition run had judged that file. The partition's third run (build/signoff/kmb_join_revb.full3, commit 96a66ff, 28 minutes) judged the GDS as it stands and ended ``SIGNOFF PASS kmb_join_revb: 28 passed``, with the same figures as run 2. ``signoff run signoff/kmb_top_revb.toml --only levels`` then passed its ``kmb_join`` item and asked for the open row to be removed, since nothing failed under it any more. A third whole top run followed (``signoff run signoff/kmb_top_revb.toml -j 8 --record``, build/signoff/kmb_top_revb.full3, 54 minutes, commit 2954ac2, the open row removed) and ended::
+
+    PASS  frozen       7 of 7 items passed, 370 s
+    PASS  slack        42 of 42 items passed, 626 s
+    PASS  rtl          6 of 6 items passed, 709 s
+    PASS  power        4 of 4 items passed, 845 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  clocks       16 of 16 items passed, 1451 s
+    PASS  mutants      2 of 2 items passed, 2996 s
+    PASS  drc          3 of 3 items passed, 3201 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_chunk_cycles=3842 synth_cells=60724 ... cell_area_um2=12871 power_mw=414.54 period_ns=0.909 setup_slack_ns=0.003845 hold_slack_ns=0.008372 ...
+    SIGNOFF PASS kmb_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With ``levels`` passed, the power check counts each partition copy with its own run's power (414.5 mW in all, against 77.5 mW for the top's own cells in run 2), and the drop check applies it where the partitions sit: 0.51% (VDD) and 0.39% (VSS) at ``u_join0``'s centre, as in revision A's run 4. Every other figure equals run 2's.
 
 Layer-by-layer comparison
 -------------------------

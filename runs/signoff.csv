@@ -48,7 +48,7 @@ kmb_top_revb,exceptions,16
 kmb_top_revb,hold_slack_ns,0.008372
 kmb_top_revb,max_delays_ns,10.909
 kmb_top_revb,period_ns,0.909
-kmb_top_revb,power_mw,77.4818
+kmb_top_revb,power_mw,414.537
 kmb_top_revb,setup_slack_ns,0.003845
 kmb_top_revb,synth_cells,60724
 kmb_top_revb,timed_endpoints,74714

@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-Revision A is signed off at both levels: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B, the metal-only respin, is built as a script on revision A's routed database at each level. Its partition passed its whole sign-off run (**SIGNOFF PASS**, 28 checks with the frozen check, run 3, commit 96a66ff), and its top passed 29 of the 30 checks of its whole run (run 2, commit 7461145). The top's `levels` check failed, because the partition's GDS was written again, with the same shapes, after the partition's passing run, so revision B's top is **not signed off** yet (`signoff/pending`, `runs/revb.rst`). See [Status](#status).
+Revision A is signed off at both levels: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B, the metal-only respin, is built as a script on revision A's routed database at each level. Its partition passed its whole sign-off run (**SIGNOFF PASS**, 28 checks with the frozen check, run 3, commit 96a66ff), and its top passed its third whole run (**SIGNOFF PASS**, 30 checks, commit 2954ac2, `runs/revb.rst`). Both revisions are signed off at both levels. See [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here.
 
@@ -34,7 +34,7 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 | Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 4) | sign-off |
 | Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
 | Revision B, partition | metal only, signed off with the same limits | **SIGNOFF PASS**, 28 checks; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins | partition revision B runs 2 (3574376) and 3 (96a66ff, on the GDS as it stands) (`runs/revb.rst`) |
-| Revision B, top | metal only, signed off with the same limits | 29 of 30 checks pass, **not signed off**: `levels` open (the partition's GDS was written again after its run); setup +3.8 ps, hold +8.4 ps, no change of placement, clock tree, base layers or pins, 44 nets routed again | top revision B run 2, 7461145 (`runs/revb.rst`) |
+| Revision B, top | metal only, signed off with the same limits | **SIGNOFF PASS**, 30 checks; setup +3.8 ps, hold +8.4 ps, drop 0.51% / 0.39%, no change of placement, clock tree, base layers or pins, 44 nets routed again | top revision B run 3, 2954ac2 (`runs/revb.rst`) |
 | Revision B, spare cells taken | at most 30 gates a change, from cells already placed | partition 1 (a tie-high cell); top 21 (7 flops, 14 gates), in two clusters on ungated leaves | `revb_changes.txt` of each level, maps in `runs/revb_spare_map_*.png` |
 | Revision A against B, layer by layer | changes on metal and via layers only | partition M2 to M5 and V1 to V4; top M2 to M7 and V1 to V6; no other layer differs | `flow/common/xor.py` (`runs/revb.rst`) |
 | Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | sign-off run 4 |
@@ -54,9 +54,9 @@ Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the outpu
 
 Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, and the GDS comparison finds changes on metal and via layers alone. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B). `make handoff` collects both revisions' GDS, abstracts, Liberty for three corners, netlists, parasitics and constraints of both levels, with the spare-cell maps and the GDS comparison.
 
-Open (`signoff/pending` lists the first item):
+Open (`signoff/pending` is empty):
 
-- Revision B's top is not signed off. Its whole run 2 passed every check but `levels`, which found no partition run on the partition's GDS, because make wrote that GDS again (same shapes, new header dates) after the partition's passing run 2. The partition's run 3 judges the GDS as it stands; a whole top run on it has not followed.
+- `make signoff` has not been run whole with revision B in it, and `make handoff` only as its scripts one by one (`runs/revb.rst`).
 - In sign-off's own draws, one mutant of the main draw survives at each level (5 at the top, in run 4; 30 in the partition, in its run 4), with two of the top's control draw (97 and 106, and one set aside) and three of the partition's (90, 92, 100); each is argued to be equivalent in `doc/verification.rst`, none is proved, since sign-off's proof ran out of memory at the top and out of time at the partition level.
 - The DRC deck judges a sample of 429 of the top's 2,145 windows (its default draw); the others are not judged.
 - Revision B's partition leaves one more mutant alive, 3 (the enable input stuck at 1, which is the tie-high cell's constant in revision B); it is argued, not proved.
