@@ -316,3 +316,33 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 0
      - 12,871
      - revb.rst
+   * - kmb_top
+     - 7461145
+     - revision B whole sign-off run 2: 29 of 30 checks, levels failed (partition GDS written again)
+     - +3.8 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker
+     - 12,871
+     - revb.rst
+   * - kmb_join
+     - 96a66ff
+     - revision B whole sign-off run 3, on the GDS as it stands: SIGNOFF PASS
+     - +14.6 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker
+     - 10,459
+     - revb.rst
+   * - kmb_top
+     - 2954ac2
+     - revision B whole sign-off run 3: SIGNOFF PASS
+     - +3.8 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker
+     - 12,871
+     - revb.rst
