@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 6.0 }
+
+# Partition outline fixed at RTL freeze: 195.75 x 134.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 26321

@@ -68,3 +68,8 @@ macro_mw = { fakeram_256x128 = 6.0 }
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 4096
+
+# Outline fixed at RTL freeze: 323.19 x 646.38 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 208904
