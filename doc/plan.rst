@@ -16,7 +16,7 @@ Levels and units
    * - Top
      - ``kmb_top``
      - Front end, egress, register file, reset synchronizer and crossings, six run SRAMs
-     - About 35,000 instances
+     - About 60,600 synthesized cells (first estimate 35,000)
    * - Partition
      - ``kmb_join``, as ``u_join0`` to ``u_join3``
      - Join of three or four offset pairs, six list SRAMs, two FIFO SRAMs
@@ -352,6 +352,9 @@ The first synthesis at W = 12 gave these sizes (records in ``runs/``, "First syn
    * - Top cells
      - 35,000
      - 48,907 synthesized (commit 31a1421)
+   * - Top cells at RTL freeze
+     - 35,000
+     - 60,584 synthesized (RTL of commit ebfb78e, laid out at 3915f2a)
    * - Front-end and egress columns
      - 60 and 19 um
      - 61.45 and 19.0 um
@@ -359,7 +362,7 @@ The first synthesis at W = 12 gave these sizes (records in ``runs/``, "First syn
      - 265 x 530 um
      - 276.615 x 553.230 um, channels 5.05 um
 
-The partition's count lies within 4% of its estimate at W = 12, which is the value within 10 to 12 that comes nearest it, so W stays at 12. The top is 40% over its estimate, mostly in the front end's sorting network, merge buffers and broadcast stages, and its planned size is corrected to about 49,000 cells. The function is unchanged.
+The partition's count lies within 4% of its estimate at W = 12, which is the value within 10 to 12 that comes nearest it, so W stays at 12. The top came out 40% over its estimate at the first synthesis, mostly in the front end's sorting network, merge buffers and broadcast stages. The front end's timing work then registered the sorter after every compare-exchange layer and every signal between the merge leaves and the root. These changes, with the longer leaf FIFOs that the flop counts point to, account for about 6,000 of the 11,677 added cells. With the frozen RTL the top synthesizes to 60,584 standard cells, 17,247 of them flops, and 15,302 of its 16,128 inverters sit on flop outputs, because the kit's scan-ready flop has only an inverted output. The planned size of the top is therefore about 60,600 synthesized cells, and layout adds buffers and spare cells up to 88,805 (runs/top-size.rst breaks both down by unit). The function is unchanged.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
