@@ -199,3 +199,47 @@ $(TOP_REVB_CHECK)/scan_shift.ok: $(TOP_REVB_CHECK)/netlist.v $(TOP_REVB_DIR)/sca
 	$(call timed,$(@D),scan_shift,$(call check_shift,$(@D),$(JOIN_REVB_CHECK)/netlist.v))
 	grep -q -x '16 passed, 0 failed' $(@D)/scan_shift.log
 	touch $@
+
+# Revision B's own limits at each level: spare cells used, cells added,
+# removed, moved, resized or swapped, and the clock leaves and scan chains
+# of the flops put to use, from the change list and both revisions'
+# routed databases
+REVB_LIMITS_DIR := build/revb_limits
+REVB_LIMITS_CLOCKS := core_clk fabric_clk
+
+# The specification's ceiling on the spare cells of one change
+REVB_MAX_CELLS := 30
+
+# Lines that each level's change list must hold, and revision A's own
+# record of its spare clusters
+revb_limits_kmb_join := --sections net,released,used --spare-summary $(JOIN_DIR)/place_summary.txt
+revb_limits_kmb_top := --sections clusters,used,rewired,nets_rerouted \
+  --spare-list $(TOP_DIR)/spares.txt $(TOP_DIR)/strip_spares.txt
+
+# The databases and lists are named by their absolute paths, which no rule
+# makes, so that make reads them as they stand and never starts a stage of
+# either revision's flow
+revb_built = $(addprefix $(CURDIR)/,$(1))
+
+.PHONY: check-revb-limits
+.PRECIOUS: $(REVB_LIMITS_DIR)/%_a.dump $(REVB_LIMITS_DIR)/%_b.dump
+check-revb-limits: $(REVB_DIR)/limits_kmb_join.txt $(REVB_DIR)/limits_kmb_top.txt
+
+$(REVB_LIMITS_DIR)/%_a.dump: $(CURDIR)/build/%/6_final.odb scripts/revb_limits_dump.tcl
+	$(call timed,$(REVB_LIMITS_DIR),dump_$*_a,LIMITS_DB=build/$*/6_final.odb LIMITS_DUMP=$@ \
+	  $(CHECK_PNR_RUN) scripts/revb_limits_dump.tcl)
+$(REVB_LIMITS_DIR)/%_b.dump: $(CURDIR)/build/%_revb/6_final.odb scripts/revb_limits_dump.tcl
+	$(call timed,$(REVB_LIMITS_DIR),dump_$*_b,LIMITS_DB=build/$*_revb/6_final.odb LIMITS_DUMP=$@ \
+	  $(CHECK_PNR_RUN) scripts/revb_limits_dump.tcl)
+
+# Arguments of the check at one level, with the folder of its dumps
+revb_limits_args = --a-dump $(2)/$(1)_a.dump --b-dump $(2)/$(1)_b.dump --chains build/$(1)_revb/scan_chains.txt \
+  --clocks $(REVB_LIMITS_CLOCKS) --max-cells $(REVB_MAX_CELLS) $(revb_limits_$(1))
+
+$(REVB_DIR)/limits_%.txt: $(REVB_LIMITS_DIR)/%_a.dump $(REVB_LIMITS_DIR)/%_b.dump \
+  $(CURDIR)/build/%_revb/revb_changes.txt $(CURDIR)/build/%_revb/scan_chains.txt scripts/revb_limits.py
+	@mkdir -p $(@D)
+	$(call timed,$(REVB_LIMITS_DIR),limits_$*,python3 scripts/revb_limits.py \
+	  --changes build/$*_revb/revb_changes.txt $(call revb_limits_args,$*,$(REVB_LIMITS_DIR)) --out $@)
+$(REVB_DIR)/limits_kmb_join.txt: $(call revb_built,$(JOIN_DIR)/place_summary.txt)
+$(REVB_DIR)/limits_kmb_top.txt: $(call revb_built,$(TOP_DIR)/spares.txt $(TOP_DIR)/strip_spares.txt)
