@@ -221,7 +221,7 @@ revb_limits_kmb_top := --sections clusters,used,rewired,nets_rerouted \
 # either revision's flow
 revb_built = $(addprefix $(CURDIR)/,$(1))
 
-.PHONY: check-revb-limits
+.PHONY: check-revb-limits test-revb-limits
 .PRECIOUS: $(REVB_LIMITS_DIR)/%_a.dump $(REVB_LIMITS_DIR)/%_b.dump
 check-revb-limits: $(REVB_DIR)/limits_kmb_join.txt $(REVB_DIR)/limits_kmb_top.txt
 
@@ -243,3 +243,11 @@ $(REVB_DIR)/limits_%.txt: $(REVB_LIMITS_DIR)/%_a.dump $(REVB_LIMITS_DIR)/%_b.dum
 	  --changes build/$*_revb/revb_changes.txt $(call revb_limits_args,$*,$(REVB_LIMITS_DIR)) --out $@)
 $(REVB_DIR)/limits_kmb_join.txt: $(call revb_built,$(JOIN_DIR)/place_summary.txt)
 $(REVB_DIR)/limits_kmb_top.txt: $(call revb_built,$(TOP_DIR)/spares.txt $(TOP_DIR)/strip_spares.txt)
+
+# Bad inputs, each of which must fail, then both levels as they stand,
+# which must pass, and two of their change lists spoiled, which must not
+test-revb-limits:
+	REVB_LIMITS_PNR="$(CHECK_PNR_RUN)" REVB_LIMITS_LEVELS="kmb_join kmb_top" \
+	  REVB_LIMITS_ARGS_kmb_join="$(call revb_limits_args,kmb_join,$(REVB_LIMITS_DIR)/tests/real)" \
+	  REVB_LIMITS_ARGS_kmb_top="$(call revb_limits_args,kmb_top,$(REVB_LIMITS_DIR)/tests/real)" \
+	  python3 tests/revb_limits/run_tests.py
