@@ -467,7 +467,7 @@ Spare cells
 
 Each level holds spare cells making up 2 to 3% of its standard-cell area, in clusters on a grid dense enough that no instance is more than 50 um from a cluster. On a square grid of pitch p the farthest point from a cluster is p/sqrt(2) away, so the pitch is at most about 70 um. A partition of 186 x 125 um then needs a grid of 3 x 2 clusters, and each 530 um column at the top needs eight clusters along its length. A cluster that would fall on a macro moves to the nearest free rows, and the 50 um rule is checked on the placed design. At the first estimate, 2 to 3% of a partition's 6,970 um2 is 140 to 210 um2, or about 23 to 35 um2 for each of six clusters. The cluster contents are scaled from the synthesized area of each level.
 
-A cluster holds scan flops, NAND2, NOR2, AOI21 and OAI21 gates, inverters, buffers, XOR2 gates, and tie-high and tie-low cells. Every spare input is tied, spare flops have their clock pins tied off in revision A, and every spare cell is dont_touch so that no optimization removes or resizes it. The clusters near ``kmb_regs`` and ``kmb_ingest`` hold at least eight flops between them, at least four in each, for revision B's overflow crossing. They are placed beside flops on ungated leaf clock nets of their domain (fabric near ``kmb_regs``, core near ``kmb_ingest``). Each partition also has a cluster with a tie-high cell beside the window decode's tie-low cell.
+A cluster holds scan flops, NAND2, NOR2, AOI21 and OAI21 gates, inverters, buffers, XOR2 gates, and tie-high and tie-low cells. Every spare input is tied, and every spare cell is dont_touch so that no optimization removes or resizes it. Spare flops hang on their domain's ungated clock tree, so that revision B can use them without touching the tree, except in the two strip clusters described below, whose flops have their clock pins tied low. The clusters near ``kmb_regs`` and ``kmb_ingest`` hold at least eight flops between them, at least four in each, for revision B's overflow crossing. They are placed beside flops on ungated leaf clock nets of their domain (fabric near ``kmb_regs``, core near ``kmb_ingest``). Each partition also has a cluster with a tie-high cell beside the window decode's tie-low cell.
 
 At the top the clusters stand on three columns, west of the SRAMs, between the SRAMs and the partitions, and in the egress column, at most 60 um apart along each, and the flops of these clusters join the ungated core tree when it is built. The strips above and below the partition stack lie too far from those columns for the clock tree's buffers there, so each strip gets one more cluster at a third and at two thirds of the partitions' width, added on the routed design with its flops' clock pins tied low (``runs/top-closure.rst``).
 
