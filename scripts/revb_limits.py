@@ -550,6 +550,10 @@ def judge(args):
             breaches.append(f"released cell {inst} ({master}) is not in revision B as listed")
         elif any(after.net_of(inst, pin) is not None for pin in after.outputs(inst)):
             breaches.append(f"released cell {inst} still drives a net in revision B")
+    named = {inst for inst, _ in changes.rewired} | {inst for inst, _ in changes.released}
+    for inst in rewired:
+        if inst not in named:
+            breaches.append(f"{inst} ({after.master(inst)}) is rewired in revision B but not named in the change list")
     for inst, pin in changes.rewired:
         if inst not in after.insts or pin not in after.mterms[after.master(inst)]:
             breaches.append(f"rewired pin {inst}/{pin} is not in revision B")

@@ -90,11 +90,18 @@ def drop(name):
     return apply
 
 
-# The partition's form of change list: the net moved to a spare and the
-# cell it leaves
+# The partition's form of change: a net moves from its driver, which is
+# released, to a spare cell
 def partition_format(files):
-    used = [line for line in files["changes.txt"].splitlines() if line.startswith("used ")]
-    files["changes.txt"] = "net revb_y readers 1\nreleased u_logic NAND2x1_ASAP7_75t_R\n" + "\n".join(used) + "\n"
+    after = replace(files["a.dump"], "dump tests/cases/revb_limits/a.odb", "dump tests/cases/revb_limits/b.odb")
+    after = replace(after, "pin u_logic Y logic_y\n", "")
+    after = replace(after, "pin spare_0_3 A spare_0_low\npin spare_0_3 B spare_0_low\n",
+                    "pin spare_0_3 A r0_qn\npin spare_0_3 B r1_qn\npin spare_0_3 Y logic_y\n")
+    files["b.dump"] = recount(after)
+    files["changes.txt"] = ("net logic_y readers 1\nreleased u_logic NAND2x1_ASAP7_75t_R\n"
+                            "used spare_0_3 NAND2x1_ASAP7_75t_R at 8.640 2.430\n")
+    files["chains.txt"] = replace(files["chains.txt"], "length 4\n  0 r0\n  1 spare_0_1\n  2 r1\n  3 r2",
+                                  "length 3\n  0 r0\n  1 r1\n  2 r2")
     return files
 
 
@@ -170,19 +177,20 @@ CASES_RUN = [
      r"spare_0_3: the change list's pins differ from revision B's"),
     ("unlisted_spare", edit("b.dump", "pin spare_0_4 A spare_0_low", "pin spare_0_4 A r2_qn"),
      r"spare_0_4 is wired in revision B but not in the change list"),
+    ("unlisted_rewiring", edit("b.dump", "pin out_inverter A r2_qn", "pin out_inverter A r1_qn"),
+     r"out_inverter \(INVx2_ASAP7_75t_R\) is rewired in revision B but not named in the change list"),
     ("spare_in_use_in_a", edit("a.dump", "pin spare_0_3 A spare_0_low", "pin spare_0_3 A r0_qn"),
      r"spare_0_3 was already in use in revision A"),
     ("listed_unused_spare", edit("changes.txt", "rewired", "used spare_0_4 NAND2x1_ASAP7_75t_R at 9.072 2.430\nrewired"),
      r"spare_0_4 is listed as used but has the same pins in A and B"),
     ("chain_clock_differs", edit("chains.txt", "clock core_clk", "clock fabric_clk"),
      r"spare_0_1 is clocked from core_clk, its chain 0 from fabric_clk"),
-    ("partition_format", chained(partition_format, edit("b.dump", "pin u_logic Y logic_y\n", "")), "pass",
-     PARTITION_SECTIONS),
-    ("released_cell_still_drives", partition_format, r"released cell u_logic still drives a net in revision B",
-     PARTITION_SECTIONS),
-    ("moved_net_readers_differ", chained(partition_format, edit("b.dump", "pin u_logic Y logic_y\n", ""),
-                                         edit("changes.txt", "readers 1", "readers 2")),
-     r"net revb_y has 1 readers in revision B, the change list says 2", PARTITION_SECTIONS),
+    ("partition_format", partition_format, "pass", PARTITION_SECTIONS),
+    ("released_cell_still_drives", chained(partition_format, edit("b.dump", "pin u_logic B r1_qn\n",
+                                                                  "pin u_logic B r1_qn\npin u_logic Y logic_y_old\n")),
+     r"released cell u_logic still drives a net in revision B", PARTITION_SECTIONS),
+    ("moved_net_readers_differ", chained(partition_format, edit("changes.txt", "readers 1", "readers 2")),
+     r"net logic_y has 1 readers in revision B, the change list says 2", PARTITION_SECTIONS),
     ("missing_released_line", chained(partition_format, edit("changes.txt", "released u_logic NAND2x1_ASAP7_75t_R\n", "")),
      r"error: .* has no released line", PARTITION_SECTIONS),
     ("spare_list_short", edit("spares.txt", "cluster 1 at 8.6 4.3 flops 1\n", ""),
