@@ -135,3 +135,70 @@ Layer-by-layer comparison
      - 27 layers, no difference
 
 The top's comparison includes the four partitions, whose cells hold the partition's change. The same figures came from the GDS written before and after the GDS script's change of commit 2516871. ``make handoff`` collects the reports with both revisions' views; its collection step and the scripts behind it were run one by one (52 files under build/handoff), not yet as one make call.
+
+Own limits
+----------
+
+The specification limits each change to 30 gates, all taken from spare cells placed in revision A, with no cell added, moved, resized or swapped, and spare flops put to use on existing clock leaves and in existing scan chains. Sign-off's frozen check covers placement and the clock tree. The rest is measured by ``make check-revb-limits``, which writes ``build/revb/limits_kmb_join.txt`` and ``build/revb/limits_kmb_top.txt``. A short script dumps every instance (master, box, orientation, placement status) and every connected pin of each level's routed database in both revisions, and ``scripts/revb_limits.py`` judges the two dumps against the level's change list (``revb_changes.txt``) and revision B's chain list. It fails with one ``breach:`` line for each breach, and it also fails when a dump, a database, a list, or a line that the level's change list must hold is missing or cannot be parsed.
+
+The check takes the spare cells to be the instances of revision A named as the spare scripts name them (``spare_<cluster>_<n>``). Their clusters must agree with revision A's own record, which is ``spares.txt`` and ``strip_spares.txt`` at the top and the count in ``place_summary.txt`` in the partition. A spare is used where its pins differ between A and B. Every used cell must be in the change list with its master and place in A, and every cell in the list must be used. A used cell must have been free in A (no output wired, every input but the clock on its cluster's tie net), and it must keep its place, orientation and master in B. A used flop's clock net must be a leaf of A's tree, found from the clock port through buffers, inverters and clock gates. It must be reached through the same cells in B as in A and lie behind no clock gate (doc/plan.rst, section Revision B). Its scan input must trace back to ``scan_in[k]`` and its output forward to ``scan_out[k]``, through buffers, inverters, scan flops and partitions, with its scan enable on ``scan_en``. It must also sit in chain k of the chain list, between the flops that the trace finds on either side. Every existing cell that B rewires must be named in the list's ``rewired`` or ``released`` line.
+
+Both levels pass (``make check-revb-limits`` at commit 15fd485, about 12 s). The databases are those written together with the DEFs that the revision B sign-off runs 3 judged, as the hashes in their reports show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``kmb_join``
+     - ``kmb_top``
+   * - Spare cells used by the change (flops)
+     - at most 30
+     - 1 (0)
+     - 21 (7)
+   * - Cells added, removed
+     - none
+     - 0, 0
+     - 0, 0
+   * - Cells moved, resized, swapped
+     - none
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Used cells that were free spares of A, in the same place and master in B, as listed
+     - all
+     - 1 of 1
+     - 21 of 21
+   * - Used flops on an ungated leaf of A's tree with the same driver in B
+     - all
+     - no flop used
+     - 7 of 7
+   * - Used flops in a listed chain from ``scan_in`` to ``scan_out``, scan enable on ``scan_en``
+     - all
+     - no flop used
+     - 7 of 7
+   * - Existing cells rewired, each named in the change list
+     - all named
+     - 1 (the released tie-low cell)
+     - 4 (a port buffer, the ``irq`` flop and two chain links)
+   * - Spare cells in revision A (clusters)
+     - no limit
+     - 2,030 (35)
+     - 2,842 (43)
+
+The top's flops, from its report::
+
+    used flop    clock net                 clock       leaf in A  leaf driver in A            same in B  gated  SI from scan_in  QN to scan_out  chain list  SE from
+    spare_8_1    clknet_leaf_49_core_clk   core_clk    yes        clkbuf_leaf_49_core_clk/Y   yes        no     0                0               0           scan_en
+    spare_37_21  clknet_leaf_2_fabric_clk  fabric_clk  yes        clkbuf_leaf_2_fabric_clk/Y  yes        no     15               15              15          scan_en
+    revb_limits kmb_top: PASS
+
+``make test-revb-limits`` (54 cases, about 25 s) shows the check failing where it should. Small hand-written dumps in ``tests/cases/revb_limits/`` make a base case that passes, and edits of it each break one limit. They cover a change of 31 cells (30 pass), a listed cell that is not a spare, a moved, reoriented, resized, swapped, added or removed cell, a flop on a new, trunk, gated or tied clock net or on a leaf whose driver changed, a flop outside the chains or fed from logic, a scan enable off ``scan_en``, a chain list that disagrees, a listed place, master or pin list that disagrees, a spare wired but not listed, a spare already in use in A, and unnamed rewiring. Missing or unparsable dumps, databases, change lists, chain and spare lists, and a change list without a required line, fail too. The runner then dumps both levels and checks that they pass, and that each fails once its change list is spoiled (the top's with a non-spare cell, the partition's with its spare shifted by one site).
+
+The check has these limits:
+
+- The gate count takes every spare cell used, flops and tie cells included, against the limit of 30.
+- Resized and swapped are told apart by the kit's cell names (same function and threshold voltage, another drive). A pin swap within a cell is a metal change and is not counted.
+- A change of placement status alone is not counted as a move.
+- The clock tree is followed through buffers, inverters and clock gates, named as the kit names them. A clock that passes any other cell ends there.
+- Only the flops on either side of a used flop are held to the chain list. The whole chains are traced and shifted by ``make check-scan-revb``.
+- The logic that the spare cells make is not judged here. Sign-off's equivalence check proves it.
