@@ -2,7 +2,7 @@
 # Sign-off gate against good and bad reports
 set -u
 cd "$(dirname "$0")/../.."
-cases=tests/gate/cases
+cases=tests/cases/gate
 failures=0
 
 expect() {

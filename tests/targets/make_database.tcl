@@ -7,7 +7,7 @@ foreach lef $::env(CELL_LEFS) {
 foreach lib $::env(TARGETS_LIBS) {
   read_liberty $lib
 }
-read_verilog tests/targets/cases/partition.v
+read_verilog tests/cases/targets/partition.v
 link_design kmb_join
 
 # Floorplan and pins on the given horizontal layers, west and east only

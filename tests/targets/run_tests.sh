@@ -2,8 +2,8 @@
 # Bad inputs for the target checks
 
 set -u
-out=build/checks/targets/tests
-cases=tests/targets/cases
+out=${TARGETS_TEST_OUT:-build/checks/targets/tests}
+cases=tests/cases/targets
 rm -rf $out
 mkdir -p $out
 passed=0
