@@ -137,6 +137,24 @@ start=$(date +%s)
 status=$?
 tail -n 25 "$work/run.log"
 echo "equiv: exit $status after $(( $(date +%s) - start )) s"
+
+# Name the first failing point and the suspect cell of a difference
+if [ $status -eq 1 ]; then
+  python3 - "$work/report.json" <<'EOF'
+import json, re, sys
+try:
+    why = json.load(open(sys.argv[1])).get("why", "")
+except (OSError, ValueError) as error:
+    why = ""
+    print(f"equiv: no report of the difference: {error}")
+point = re.search(r"differ at (\S+)", why)
+suspect = re.search(r"suspect cell (\S+)", why)
+print(f"equiv: failing point {point.group(1) if point else 'not named by the checker'}")
+if suspect:
+    print(f"equiv: suspect cell {suspect.group(1)}")
+EOF
+fi
+
 case $status in
   0) echo "equiv: $EQUIV_TOP equivalent: PASS"; echo "1 passed, 0 failed"; exit 0 ;;
   1) fail "$EQUIV_TOP not equivalent: FAIL" ;;
