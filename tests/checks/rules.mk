@@ -2,8 +2,8 @@
 
 CHECK_FAULTS_DIR := build/check_faults
 
-.PHONY: test-checks test-check-reset
-test-checks: test-check-reset
+.PHONY: test-checks test-check-reset test-flow-gate
+test-checks: test-check-reset test-flow-gate
 
 # Patched RTL, and its netlist from the flow's synthesis, against the
 # reset check. The design as it is runs first and must pass.
@@ -15,3 +15,8 @@ test-check-reset: $(CHECK_CELLS)
 	  SLOW_LIBS="$(SLOW_LIBS)" TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) DONT_USE="$(DONT_USE)" \
 	  KEEP_CELLS="$(KEEP_CELLS)" TOP_KEEP_CELLS="$(TOP_KEEP_CELLS)" \
 	  bash tests/checks/reset_faults.sh 2>&1 | tee $(CHECK_FAULTS_DIR)/reset.log
+
+# Routed reports with misses, listed and not, and reports cut short
+test-flow-gate:
+	@mkdir -p $(CHECK_FAULTS_DIR)
+	CHECK_FAULTS_DIR=$(CHECK_FAULTS_DIR) bash tests/checks/flow_gate.sh 2>&1 | tee $(CHECK_FAULTS_DIR)/flow_gate.log
