@@ -2,8 +2,8 @@
 
 CHECK_FAULTS_DIR := build/check_faults
 
-.PHONY: test-checks test-check-reset test-flow-gate
-test-checks: test-check-reset test-flow-gate
+.PHONY: test-checks test-check-reset test-check-equiv test-flow-gate
+test-checks: test-check-reset test-check-equiv test-flow-gate
 
 # Patched RTL, and its netlist from the flow's synthesis, against the
 # reset check. The design as it is runs first and must pass.
@@ -15,6 +15,14 @@ test-check-reset: $(CHECK_CELLS)
 	  SLOW_LIBS="$(SLOW_LIBS)" TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) DONT_USE="$(DONT_USE)" \
 	  KEEP_CELLS="$(KEEP_CELLS)" TOP_KEEP_CELLS="$(TOP_KEEP_CELLS)" \
 	  bash tests/checks/reset_faults.sh 2>&1 | tee $(CHECK_FAULTS_DIR)/reset.log
+
+# Changed gates, a wall budget too short and a missing netlist against the
+# equivalence driver, on the partition's routed netlist
+test-check-equiv:
+	@mkdir -p $(CHECK_FAULTS_DIR)
+	CHECK_FAULTS_DIR=$(CHECK_FAULTS_DIR) EQUIV_DRIVER=$(CHECK_EQUIV) EQUIV_NETLIST_GOOD=$(JOIN_CHECK)/netlist.v \
+	  JOIN_RTL="$(JOIN_RTL)" SLOW_LIBS="$(SLOW_LIBS)" \
+	  bash tests/checks/equiv_faults.sh 2>&1 | tee $(CHECK_FAULTS_DIR)/equiv.log
 
 # Routed reports with misses, listed and not, and reports cut short
 test-flow-gate:
