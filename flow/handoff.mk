@@ -72,10 +72,12 @@ handoff: $(call handoff_files,$(TOP_DIR),$(JOIN_DIR)) $(call handoff_files,$(TOP
 	  out=$(HANDOFF_DIR)/$$revision; mkdir -p $$out/kmb_join; \
 	  cp $$top/final.gds $$out/kmb_top.gds; \
 	  cp $$top/handoff/kmb_top.lef $$top/handoff/kmb_top.v $$top/handoff/kmb_top_*.lib $$top/handoff/kmb_top_*.spef $$out/; \
-	  cp $(foreach mode,$(HANDOFF_MODES),$$top/handoff/kmb_top_$(mode).sdc) $$top/handoff/sdc_compare.txt $$out/; \
+	  cp $(foreach mode,$(HANDOFF_MODES),$$top/handoff/kmb_top_$(mode).sdc $$top/handoff/kmb_top_$(mode)_contents.txt) \
+	    $$top/handoff/sdc_compare.txt $$out/; \
 	  cp $$join/final.gds $$out/kmb_join/kmb_join.gds; cp $$join/final.v $$out/kmb_join/kmb_join.v; \
 	  cp $$join/views/kmb_join.lef $$join/views/kmb_join_*.lib $$join/views/kmb_join_*.spef $$out/kmb_join/; \
-	  cp $(foreach mode,$(HANDOFF_MODES),$$join/handoff/kmb_join_$(mode).sdc) $$join/handoff/sdc_compare.txt $$out/kmb_join/; \
+	  cp $(foreach mode,$(HANDOFF_MODES),$$join/handoff/kmb_join_$(mode).sdc $$join/handoff/kmb_join_$(mode)_contents.txt) \
+	    $$join/handoff/sdc_compare.txt $$out/kmb_join/; \
 	done
 	cp $(REVB_DIR)/xor_kmb_join.txt $(REVB_DIR)/xor_kmb_top.txt $(REVB_DIR)/spare_map_*.svg $(REVB_DIR)/spare_map_*.png \
 	  $(JOIN_REVB_DIR)/revb_changes.txt $(HANDOFF_DIR)/B/
