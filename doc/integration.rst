@@ -69,19 +69,158 @@ The egress link to the gather-scatter engine crosses the cluster and has no spar
 Placement and connection
 ------------------------
 
-The outline is a 2:1 rectangle, twice as tall as wide. The first estimate is about 265 x 530 um. The outline is fixed at RTL freeze, and the LEF view gives it exactly. Pins are on M4 and M6.
+The outline was fixed at RTL freeze and is the one that the LEF views give. The top level, ``kmb_top``, is 323.19 x 646.38 um, a 2:1 rectangle twice as tall as wide. Each of its four partitions, ``kmb_join``, is 195.75 x 134.46 um. Every signal pin of both levels lies on the west or the east edge, on M4 or M6. The tables below were derived from the LEF views of revision A (``build/kmb_top/handoff/kmb_top.lef`` and ``build/kmb_join/views/kmb_join.lef``) by ``scripts/handoff_pins.py``. Revision B's LEF views are identical to them. Positions along an edge are measured from the south edge.
 
-.. list-table::
+.. list-table:: Pins of ``kmb_top``
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - West
-     - ``ingest_*``, ``ahb_*``, ``irq``, ``core_clk``, ``fabric_clk``, both resets, ``scan_*``, ``scan_en``, ``test_mode``
-   * - East
-     - ``egress_*``, grouped around ``egress_tready``
+   * - Pins
+     - Count
+     - Edge
+     - Layers
+     - Along the edge, um
+   * - ``ingest_*``
+     - 147
+     - West
+     - M4, M6
+     - 314.1 to 626.4
+   * - ``ahb_*``
+     - 86
+     - West
+     - M4, M6
+     - 173.2 to 303.1
+   * - ``irq``
+     - 1
+     - West
+     - M6
+     - 303.2
+   * - ``core_clk``
+     - 1
+     - West
+     - M4
+     - 593.2
+   * - ``core_rst_n``
+     - 1
+     - West
+     - M6
+     - 552.9
+   * - ``fabric_clk``
+     - 1
+     - West
+     - M4
+     - 302.9
+   * - ``fabric_rst_n``
+     - 1
+     - West
+     - M6
+     - 300.8
+   * - ``scan_in[15:0]``
+     - 16
+     - West
+     - M4, M6
+     - 314.1 to 598.6
+   * - ``scan_out[15:0]``
+     - 16
+     - West
+     - M4, M6
+     - 313.2 to 340.2
+   * - ``scan_en``
+     - 1
+     - West
+     - M4
+     - 586.2
+   * - ``test_mode``
+     - 1
+     - West
+     - M6
+     - 340.4
+   * - ``egress_*``
+     - 291
+     - East
+     - M4
+     - 275.7 to 303.5
+   * - ``VDD``, ``VSS``
+     - 1 each
+     - Straps over the whole block
+     - M7
+     -
 
-Place each builder with its east edge toward its cluster's gather-scatter engine and its west edge toward the ingest source and the AHB-Lite fabric. The block routes up to M7 and has its supply straps on M7, so SoC routing and supply connections over the block start at M8.
+.. list-table:: Pins of ``kmb_join``
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Layers
+     - Along the edge, um
+   * - ``bcast_*``
+     - 398
+     - West
+     - M4, M6
+     - 88.2 to 120.7
+   * - ``core_clk``
+     - 1
+     - West
+     - M6
+     - 128.1
+   * - ``core_rst_n``
+     - 1
+     - West
+     - M4
+     - 108.8
+   * - ``part_index[1:0]``
+     - 2
+     - West
+     - M4, M6
+     - 100.6 to 100.7
+   * - ``stat_join_done``
+     - 1
+     - West
+     - M4
+     - 108.1
+   * - ``scan_in[15:0]``
+     - 16
+     - West
+     - M4, M6
+     - 128.1 to 129.0
+   * - ``scan_out[15:0]``
+     - 16
+     - West
+     - M4, M6
+     - 118.4 to 121.0
+   * - ``scan_en``
+     - 1
+     - West
+     - M4
+     - 100.8
+   * - ``test_mode``
+     - 1
+     - West
+     - M4
+     - 128.6
+   * - ``pair_*``
+     - 258
+     - East
+     - M4, M6
+     - 13.6 to 46.3
+   * - ``stat_backlog[9:0]``
+     - 10
+     - East
+     - M4, M6
+     - 27.0 to 32.3
+   * - ``VDD``, ``VSS``
+     - 1 each
+     - Straps over the whole block
+     - M6
+     -
+
+The egress pins are grouped around ``egress_tready`` (289.6 um). Place each builder with its east edge toward its cluster's gather-scatter engine and its west edge toward the ingest source and the AHB-Lite fabric. The block routes up to M7 and has its supply straps on M7, so SoC routing and supply connections over the block start at M8. The partitions are placed inside ``kmb_top`` and you do not connect to them, but their views are handed off for a flat timing run.
+
+You can repeat the derivation on any LEF view, for example:
+
+.. code-block:: sh
+
+   python3 scripts/handoff_pins.py build/handoff/A/kmb_top.lef --prefixes ingest,egress,ahb
 
 Power
 -----
@@ -137,8 +276,71 @@ Hand-off views
    * - SPEF
      - Extracted parasitics of the top level and of the partition, one file a corner
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes, with the port budgets above
+     - Plain constraints of the ``func`` and ``shift`` modes, with the port budgets above (see Timing constraints)
 
 Each Liberty view is written in a session with only its own corner loaded and from constraints without a driving cell, so its arcs hold neither the other corner's delays nor the driver's. The arcs include the block's clock insertion delay. For a flat timing run of the SoC, read both levels' netlists and parasitics instead of the Liberty view. The SRAM model has a typical-only timing view, so every figure through an SRAM is an estimate.
 
 Revision B is a metal-only change of revision A. Its outline, pins, LEF view and port timing budgets are those of revision A, and its register map adds only ``STATUS.overflow``. Its folder also holds the spare-cell maps of both levels (what the change took), the lists of the cells and nets that it changed, and the layer-by-layer comparison of each level's GDS with revision A's.
+
+Timing constraints
+------------------
+
+Each level has its own constraints for each mode, which the layout flow and sign-off read. They source sign-off's helper to find the mean clock arrival, and the top's functional constraints also depend on the environment variable ``SIGNOFF_MODE``, so your timer cannot read them. The hand-off therefore holds plain constraints written from them. Use those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Read by
+     - Form
+   * - ``constraints/kmb_top_func.sdc``, ``constraints/kmb_top_shift.sdc``
+     - Layout flow and sign-off of the top level
+     - Source the helper. In ``func``, ``scan_en`` is held at 0 only where ``SIGNOFF_MODE`` is set (sign-off). Layout leaves it free so that the shift paths get their hold repair.
+   * - ``constraints/kmb_join_func.sdc``, ``constraints/kmb_join_shift.sdc``
+     - Layout flow and sign-off of the partition
+     - Source the helper
+   * - ``build/kmb_top/handoff/kmb_top_view_<corner>.sdc``, ``build/kmb_join/views/kmb_join_<corner>.sdc``
+     - The sessions that write the Liberty views
+     - The functional constraints without ``set_driving_cell``
+   * - ``kmb_top_func.sdc``, ``kmb_top_shift.sdc``, ``kmb_join/kmb_join_func.sdc`` and ``kmb_join/kmb_join_shift.sdc`` under ``build/handoff/A`` and ``build/handoff/B``
+     - Your timer
+     - Plain SDC, one file for each level, mode and revision
+
+A plain file is written by the timer (``write_sdc``) in a session that reads the routed database with the slow and fast cells and the hand-off parasitics of both corners, and the level's own constraints with ``SIGNOFF_MODE`` set to the mode, as sign-off sets it. It holds no Tcl variable, branch or helper. Its contents are:
+
+- The clocks, their uncertainty (27 ps setup, 8 ps hold) and propagated clocks.
+- The derates (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAM's cells).
+- Case analysis. At the top, ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift``. At the partition they are held at 1 in ``shift``, and ``func`` holds neither, because the partition times its scan ports at the functional clock as its layout does.
+- Port delays with ``-reference_pin``: the budget counts from the clock arrival at one named register, the register whose larger distance from the mean arrival, over the slow and the fast corner, is the smallest. The registers are named in the summary that ``make handoff`` collects beside each plain file (``kmb_top_func_contents.txt`` and so on), with the count of each kind of constraint. ``core_rst_n`` alone has a plain delay of 0 at its pin, because its bound ignores clock latency.
+- The exceptions, each under the comment that gives its reason in the level's own constraints, with that file's name and line.
+- The loads (5 fF) and driving cells (``BUFx4_ASAP7_75t_L``). The driving cell names no library, so that it binds to the cells of whichever corner you load.
+
+Times are in ps and capacitance in fF, and the file begins with ``set_units`` to say so. Read the parasitics after the constraints. In the timer that the flow uses, a load set after the parasitics is timed wrongly until they are read again. The false path from ``core_rst_n`` lists every register data pin of the top level by name, because the timer expands ``all_registers -data_pins``, which makes the top's functional file about 4.9 MB. The files name cells and pins of the hand-off netlist of their own revision.
+
+``make handoff`` checks each plain file before it collects it:
+
+- Every constraint of the level's own file, as the timer ran it, must be in the plain file and no other. Both are listed one line for each constrained object and compared line by line. A missing, changed or new constraint fails, and so does an exception without a reason.
+- The file must load in a Tcl interpreter that knows only the constraint commands, the object queries and ``list``. A ``source``, a variable or a branch fails.
+- The file is read back in a fresh timing session on the hand-off netlist and parasitics, one corner at a time, with the top's partitions as their Liberty views. Its worst setup and hold slack at the slow and fast corners must be within 5 ps of the flow's routed reports.
+
+The 5 ps allow for the choice of reference register. Each of the flow's reports takes the register nearest the mean at its own corner, and registers at the same mean arrival differ by a few picoseconds in their late or early arrival alone. The read-back figures and this comparison are recorded in ``runs/handoff.rst``. The worst slacks of the plain files (in ps) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - ``func`` setup at SS
+     - ``func`` hold at FF
+     - ``shift`` setup at SS
+     - ``shift`` hold at FF
+   * - ``kmb_top``, A and B
+     - 2.27
+     - 5.85
+     - 1,068.1
+     - 8.51
+   * - ``kmb_join``, A and B
+     - 11.80
+     - 6.75
+     - 9,102.8
+     - 6.75
+
