@@ -323,7 +323,7 @@ Times are in ps and capacitance in fF, and the file begins with ``set_units`` to
 - The file must load in a Tcl interpreter that knows only the constraint commands, the object queries and ``list``. A ``source``, a variable or a branch fails.
 - The file is read back in a fresh timing session on the hand-off netlist and parasitics, one corner at a time, with the top's partitions as their Liberty views. Its worst setup and hold slack at the slow and fast corners must be within 5 ps of the flow's routed reports.
 
-The 5 ps allow for the choice of reference register. Each of the flow's reports takes the register nearest the mean at its own corner, and registers at the same mean arrival differ by a few picoseconds in their late or early arrival alone. The read-back figures and this comparison are recorded in ``runs/handoff.rst``. The worst slacks of the plain files (in ps) are:
+The 5 ps allow for the choice of reference register. Each of the flow's reports takes the register nearest the mean at its own corner, and registers at the same mean arrival differ by a few picoseconds in their late or early arrival alone. The worst slacks of the plain files, read back at commit 97c4fcf (``runs/handoff.rst``, which also gives the flow's figures beside them), are in ps:
 
 .. list-table::
    :header-rows: 1
