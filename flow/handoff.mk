@@ -13,14 +13,10 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC_SCRIPTS := $(wildcard flow/common/handoff_sdc/*.tcl)
 
 # Largest difference between a worst slack read back and the flow's, in ps.
-# Each of the flow's reports takes as the port budgets' reference the
-# register whose clock arrival, midway between early and late, is nearest
-# the mean at its own corner, and the plain file names one register for
-# both corners. Registers at the same midway arrival still differ by a few
-# picoseconds in the late or the early arrival alone, which is what a port
-# path sees. The flow's own setup slack of the partition moved 3.6 ps
-# between revisions A and B in this way, with the same clock tree, and the
-# largest difference seen here is 4.6 ps.
+# The flow's reports count the port budgets from the register nearest the
+# mean clock arrival at their own corner, and the plain files from one
+# register for both corners, which moved the worst slacks by up to 4.6 ps
+# (runs/handoff.rst).
 HANDOFF_SDC_TOLERANCE_PS ?= 5.0
 
 # Rules of one level (arguments: level, level folder, its environment,
