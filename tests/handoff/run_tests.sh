@@ -53,6 +53,7 @@ sed 's/-period 909.0000/-period 900.0000/' $cases/raw.sdc > $out/changed_period.
 { cat $cases/raw.sdc; echo 'if {[info exists ::env(SIGNOFF_MODE)]} {'; echo '  set_case_analysis 0 [get_ports {scan_en}]'; echo '}'; } \
   > $out/environment.raw.sdc
 { cat $cases/raw.sdc; echo 'set_load -pin_load $load [get_ports {data_out}]'; } > $out/variable.raw.sdc
+{ cat $cases/raw.sdc; echo 'set_input_delay $::env(DELAY) -clock [get_clocks {core_clk}] [get_ports {rst_n}]'; } > $out/env_variable.raw.sdc
 head -n -6 $cases/raw.sdc > $out/unfinished.raw.sdc
 echo 'set_false_path -setup\' >> $out/unfinished.raw.sdc
 grep -v -F 'set_false_path' $cases/reasons.txt > $out/no_reason.txt
@@ -67,6 +68,7 @@ check plain_no_reason 'exceptions have no written reason' plain $out/good.raw.sd
 check plain_helper 'does not load as plain constraints.*source' plain $out/helper.raw.sdc
 check plain_environment 'does not load as plain constraints' plain $out/environment.raw.sdc
 check plain_variable 'does not load as plain constraints.*load' plain $out/variable.raw.sdc
+check plain_env_variable 'does not load as plain constraints.*env' plain $out/env_variable.raw.sdc
 check plain_unfinished 'unfinished command' plain $out/unfinished.raw.sdc
 check plain_missing_raw 'cannot read' plain $out/missing.raw.sdc
 
