@@ -101,7 +101,7 @@ The top's functional file with the ``-max`` input delay of ``egress_tready`` rem
     func setup slow   2.6      13.00       +10.40         FAIL
     handoff compare: FAIL: kmb_top, 7 of 8 within 5.0 ps
 
-``make test-handoff`` (``tests/handoff/run_tests.sh``, cases in ``tests/cases/handoff``) runs 18 small cases in about one second. The writer's last step fails on a lost port delay, a lost derate, a changed period, an added exception, an exception without a reason, a ``source``, a branch on the environment, a variable, an unfinished command and a missing file. The comparison fails on a missing or unparsable report, a difference beyond the tolerance, a missing read-back and a missing or non-numeric figure. All 18 pass.
+``make test-handoff`` (``tests/handoff/run_tests.sh``, cases in ``tests/cases/handoff``) runs 19 small cases in about one second. The writer's last step fails on a lost port delay, a lost derate, a changed period, an added exception, an exception without a reason, a ``source``, a branch on the environment, a variable, a read of the environment, an unfinished command and a missing file. The comparison fails on a missing or unparsable report, a difference beyond the tolerance, a missing read-back and a missing or non-numeric figure. All 19 pass.
 
 Not done
 --------
