@@ -250,3 +250,151 @@ class Connectivity:
         if net.startswith("1'b"):
             return ("constant", net)
         return self.driver.get(self.find(net))
+
+
+# Cell functions read from the kit's models
+
+PRIMITIVES = ("and", "or", "nand", "nor", "xor", "xnor", "not", "buf")
+STATE_ROLES = ("clk", "d", "s", "r")
+
+
+def gate_value(kind, values):
+    if kind in ("buf", "not"):
+        value = values[0]
+        return value if value is None or kind == "buf" else 1 - value
+    if kind in ("and", "nand"):
+        value = 0 if 0 in values else (1 if None not in values else None)
+    elif kind in ("or", "nor"):
+        value = 1 if 1 in values else (0 if None not in values else None)
+    else:
+        value = None if None in values else sum(values) % 2
+        if kind == "xnor" and value is not None:
+            value = 1 - value
+        return value
+    if value is not None and kind in ("nand", "nor"):
+        value = 1 - value
+    return value
+
+
+class CellModel:
+    """Function of one kit cell: primitive gates, and state elements from
+    the kit's table primitives, each a flop or a latch."""
+
+    def __init__(self, name, inputs, outputs):
+        self.name = name
+        self.inputs = inputs
+        self.outputs = outputs
+        self.gates = {}       # node -> (primitive, [input nodes])
+        self.states = {}      # node -> (kind, {role: node})
+
+    def node(self, name):
+        if name.startswith("delayed_") and name[len("delayed_"):] in self.inputs:
+            return name[len("delayed_"):]
+        return name
+
+    def cone(self, node, through_states=True):
+        """Input pins and state nodes behind a node."""
+        pins, states, stack, seen = set(), set(), [node], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.inputs:
+                pins.add(current)
+            elif current in self.gates:
+                stack.extend(self.gates[current][1])
+            elif current in self.states:
+                states.add(current)
+                if through_states:
+                    stack.extend(self.states[current][1].values())
+        return pins, states
+
+    def flop_of(self, output):
+        """The flop state behind an output, or None for a combinational or latch output."""
+        _, states = self.cone(output, through_states=False)
+        flops = [state for state in states if self.states[state][0] == "flop"]
+        return flops[0] if flops else None
+
+    def role_pins(self, state, roles):
+        pins = set()
+        for role in roles:
+            if role in self.states[state][1]:
+                pins |= self.cone(self.states[state][1][role])[0]
+        return pins
+
+    def evaluate(self, node, pins, after_edge=False):
+        """Three-valued value of a node. A latch shows its data input, as in
+        steady state; a flop is unknown, or after a clock edge shows its
+        data input with its set and reset taken as inactive."""
+        memo = {}
+
+        def value(current, depth=0):
+            if current in memo:
+                return memo[current]
+            if depth > 64:
+                return None
+            if current in pins:
+                result = pins[current]
+            elif current in ("1'b1", "1'b0"):
+                result = int(current[-1])
+            elif current in self.gates:
+                kind, sources = self.gates[current]
+                result = gate_value(kind, [value(source, depth + 1) for source in sources])
+            elif current in self.states:
+                kind, roles = self.states[current]
+                if "d" in roles and (kind == "latch" or after_edge):
+                    result = value(roles["d"], depth + 1)
+                else:
+                    result = None
+            else:
+                result = None
+            memo[current] = result
+            return result
+
+        return value(node)
+
+
+def read_functions(paths):
+    """Cell functions of the kit's models: {cell: CellModel}. Modules that
+    use a table primitive not defined in these files are left out."""
+    texts = []
+    for path in paths:
+        with open(path) as file:
+            text = file.read()
+        text = re.sub(r"//[^\n]*", " ", text)
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        texts.append(text)
+    text = "\n".join(texts)
+
+    # Table primitives: argument names, and whether a clock edge is in the table
+    tables = {}
+    for match in re.finditer(r"\bprimitive\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)\bendprimitive\b", text, flags=re.S):
+        arguments = [word.strip() for word in match.group(2).split(",")]
+        kind = "flop" if re.search(r"\(\s*01\s*\)", match.group(3)) else "latch"
+        tables[match.group(1)] = (arguments, kind)
+
+    models = {}
+    for match in re.finditer(r"\bmodule\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)\bendmodule\b", text, flags=re.S):
+        body = match.group(3)
+        inputs, outputs = [], []
+        for direction, names in re.findall(r"\b(input|output)\b([^;]*);", body):
+            words = re.findall(r"[A-Za-z_]\w*", re.sub(r"\[[^\]]*\]", " ", names))
+            (inputs if direction == "input" else outputs).extend(words)
+        model = CellModel(match.group(1), inputs, outputs)
+        usable = True
+        for kind, arguments in re.findall(r"(?m)^\s*(\w+)\s*(?:\w+\s*)?\(([^;]*)\)\s*;", body):
+            nodes = [model.node(argument.strip()) for argument in arguments.split(",")]
+            if kind in PRIMITIVES:
+                model.gates[nodes[0]] = (kind, nodes[1:])
+            elif kind in tables:
+                names, state_kind = tables[kind]
+                if kind.endswith("_err") or len(names) != len(nodes):
+                    continue
+                roles = {role: node for role, node in zip(names[1:], nodes[1:]) if role in STATE_ROLES}
+                model.states[nodes[0]] = (state_kind, roles)
+            elif kind not in ("input", "output", "wire", "reg", "specify", "if", "ifnone", "endspecify"):
+                usable = False
+        if usable and outputs:
+            models[model.name] = model
+    return models

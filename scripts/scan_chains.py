@@ -6,11 +6,19 @@ import random
 import sys
 import time
 
-from netlist import Connectivity, NetlistError, read_directions, read_netlist
+from netlist import Connectivity, NetlistError, read_directions, read_functions, read_netlist
 
 CHAINS = 16
 SHIFT_PERIOD_NS = 10
 PATTERN_BITS = 64
+
+# Port values of the two test states. Every other input is unknown, so a
+# clock gate, scan mux or clear passes only if scan_en and test_mode alone
+# decide it.
+STATES = {
+    "shift": {"scan_en": 1, "test_mode": 1},
+    "capture": {"scan_en": 0, "test_mode": 1},
+}
 
 # Causes of a broken chain, with the place that explains each in the
 # reference "Testing Lab Assignment II", section "Lab 2 - Debugging Broken
@@ -18,11 +26,16 @@ PATTERN_BITS = 64
 CAUSES = {
     "floating": "floating scan input or scan path driven by logic (answer for DATA[16])",
     "unclocked": "flop not clocked by a scan clock (answer for DATA[17])",
-    "reset": "clear or preset not controlled in shift (answer for DATA[18])",
+    "reset": "clear or preset not held inactive in shift (answer for DATA[18])",
     "enable": "scan enable does not steer the scan mux (answer for DATA[19])",
     "loop": "loop in the scan path (answer for DATA[20])",
     "undriven_out": "scan output not driven by a flop (answer for DATA[21])",
     "gate": "clock gate not forced open in shift (answer for DATA[23])",
+}
+CHECKS = {
+    "domain": "chain ends on a synchronizer's first stage",
+    "length": "chain differs from the stitched chain file",
+    "left_out": "scan flop in no chain",
 }
 
 
@@ -30,27 +43,20 @@ def progress(message):
     print(f"scan: {message}", flush=True)
 
 
-def cell_kind(cell):
-    if cell.startswith("SDF"):
-        return "scan_flop"
-    if "DFF" in cell or cell.startswith("DHL") or cell.startswith("DLL"):
-        return "flop"
-    if cell.startswith("ICG"):
-        return "clock_gate"
-    if cell.startswith(("BUF", "HB")):
-        return "buffer"
-    if cell.startswith(("INV", "CKINV")):
-        return "inverter"
-    return "other"
+def shown(value):
+    return "x" if value is None else str(value)
 
 
 class Tracer:
-    def __init__(self, net, clocks, partitions):
+    def __init__(self, net, functions, clocks, partitions):
         self.net = net
         self.module = net.module
+        self.functions = functions
         self.clocks = clocks
         self.partitions = partitions   # block cell -> {chain: (length, parity)}
         self.faults = []
+        self.values = {state: {} for state in STATES}
+        self.clock_outcome = {}
 
     def fault(self, cause, chain, text):
         self.faults.append((cause, chain, text))
@@ -58,64 +64,159 @@ class Tracer:
     def cell(self, instance):
         return self.module.instances[instance][0]
 
-    # Follow a net back through buffers and inverter pairs to a port;
-    # returns the port, or None when the path inverts or ends elsewhere
-    def buffered_port(self, net):
-        parity = 0
-        for _ in range(64):
-            source = self.net.source(net)
-            if source is None or source[0] == "constant":
-                return None
-            instance, pin = source
-            if instance == "port":
-                return pin if parity == 0 else None
-            kind = cell_kind(self.cell(instance))
-            if kind == "inverter":
-                parity ^= 1
-            elif kind != "buffer":
-                return None
-            net = self.net.net_of(instance, "A")
+    def model(self, instance):
+        return self.functions.get(self.cell(instance))
+
+    # Value of a net in a test state, from the kit's cell functions. Flop
+    # outputs, blocks and SRAMs are unknown.
+    def value(self, net, state):
+        if net is None:
+            return None
+        memo = self.values[state]
+        stack = [net]
+        pending = set()
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = self.net.source(current)
+            result = None
+            inputs = []
+            combinational = False
+            if source is None:
+                pass
+            elif source[0] == "constant":
+                result = int(source[1][-1]) if source[1][-1] in "01" else None
+            elif source[0] == "port":
+                result = STATES[state].get(source[1])
+            else:
+                instance, pin = source
+                model = self.model(instance)
+                if model is not None and model.flop_of(pin) is None:
+                    inputs = sorted(model.cone(pin)[0])
+                    combinational = True
+            nets = [self.net.net_of(source[0], pin) for pin in inputs]
+            missing = [item for item in nets if item is not None and item not in memo]
+            if missing and current not in pending:
+                pending.add(current)
+                stack.extend(missing)
+                continue
+            if combinational:
+                values = {pin: (memo.get(item) if item is not None else None) for pin, item in zip(inputs, nets)}
+                result = self.model(source[0]).evaluate(source[1], values)
+            memo[current] = result
+            stack.pop()
+        return memo[net]
+
+    def pin_values(self, instance, state, pins):
+        return {pin: self.value(self.net.net_of(instance, pin), state) for pin in pins}
+
+    # The one input pin that decides an output in a test state, with the
+    # inversion between them; None when no single input decides it
+    def follow(self, instance, output, state, after_edge=False):
+        model = self.model(instance)
+        values = self.pin_values(instance, state, model.inputs)
+        for pin in model.inputs:
+            if values[pin] is not None:
+                continue
+            low = model.evaluate(output, {**values, pin: 0}, after_edge)
+            high = model.evaluate(output, {**values, pin: 1}, after_edge)
+            if low is not None and high is not None and low != high:
+                return pin, low
         return None
 
-    # Follow a clock pin back to its port through buffers, inverters and
-    # clock gates, checking that each gate is opened by scan_en
-    def clock_root(self, chain, flop):
-        net = self.net.net_of(flop, "CLK")
-        for _ in range(128):
+    # Whether a pin cannot change an output in a test state, whatever the
+    # unknown inputs are
+    def blocked(self, instance, output, pin, state, after_edge=False):
+        model = self.model(instance)
+        values = self.pin_values(instance, state, model.inputs)
+        unknown = [name for name in model.inputs if name != pin and values[name] is None]
+        for number in range(1 << len(unknown)):
+            values.update({name: (number >> place) & 1 for place, name in enumerate(unknown)})
+            if model.evaluate(output, {**values, pin: 0}, after_edge) != \
+                    model.evaluate(output, {**values, pin: 1}, after_edge):
+                return False
+        return True
+
+    # Follow a clock pin back to a clock port. Every cell on the way must
+    # pass the clock in shift with its other inputs held by scan_en and
+    # test_mode; returns (port, None) or (None, (cause, text)).
+    def clock_walk(self, net):
+        for _ in range(256):
             source = self.net.source(net)
-            if source is None or source[0] == "constant":
-                self.fault("unclocked", chain, f"{flop}: clock pin is {'tied' if source else 'undriven'}")
-                return None
+            if source is None:
+                return None, ("unclocked", f"clock net {net} has no driver" if net else "clock pin is unconnected")
+            if source[0] == "constant":
+                return None, ("unclocked", f"clock is tied to {source[1]}")
             instance, pin = source
             if instance == "port":
                 if pin not in self.clocks:
-                    self.fault("unclocked", chain, f"{flop}: clocked from port {pin}, which is no clock")
-                    return None
-                return pin
-            kind = self.cell(instance)
-            if cell_kind(kind) == "clock_gate":
-                if self.buffered_port(self.net.net_of(instance, "SE")) != "scan_en":
-                    self.fault("gate", chain, f"{flop}: clock gate {instance} has no scan_en on its test enable")
-                net = self.net.net_of(instance, "CLK")
-            elif cell_kind(kind) in ("buffer", "inverter"):
-                net = self.net.net_of(instance, "A")
-            else:
-                self.fault("unclocked", chain, f"{flop}: clock comes from {kind} {instance}")
-                return None
-        self.fault("unclocked", chain, f"{flop}: clock path too deep")
-        return None
+                    return None, ("unclocked", f"clocked from port {pin}, which is no clock")
+                return pin, None
+            model = self.model(instance)
+            cell = self.cell(instance)
+            if model is None:
+                return None, ("unclocked", f"clock comes from {cell} {instance}")
+            if model.flop_of(pin) is not None:
+                return None, ("unclocked", f"clock comes from the output of flop {instance}")
+            step = self.follow(instance, pin, "shift")
+            if step is None:
+                values = self.pin_values(instance, "shift", model.inputs)
+                pins = ", ".join(f"{name}={shown(values[name])}" for name in model.inputs)
+                if len(model.inputs) > 1:
+                    return None, ("gate", f"clock passes {cell} {instance}, which shift does not hold open ({pins})")
+                return None, ("unclocked", f"clock is held by {cell} {instance} ({pins})")
+            net = self.net.net_of(instance, step[0])
+        return None, ("unclocked", "clock path too deep")
 
-    def check_flop(self, chain, flop):
+    def clock_root(self, chain, flop, pin):
+        net = self.net.net_of(flop, pin)
+        if net not in self.clock_outcome:
+            self.clock_outcome[net] = self.clock_walk(net)
+        root, problem = self.clock_outcome[net]
+        if problem:
+            self.fault(problem[0], chain, f"{flop}: {problem[1]}")
+        return root
+
+    # Check one flop of a chain: its clock, its clear and preset, and the
+    # scan enable of its mux. Returns the domain, the pin that feeds it in
+    # shift, the inversion from that pin to the output, and whether scan_en
+    # steers the flop's own mux; None for the pin when no input decides it.
+    def check_flop(self, chain, flop, output):
+        model = self.model(flop)
         cell = self.cell(flop)
-        if self.buffered_port(self.net.net_of(flop, "SE")) != "scan_en":
-            self.fault("enable", chain, f"{flop}: SE is not on scan_en")
-        pins = self.module.instances[flop][1]
-        for pin in ("RESETN", "SETN", "RESET", "SET"):
-            if pin in pins:
-                source = self.net.source(self.net.net_of(flop, pin))
-                if source is None or source[0] != "constant":
-                    self.fault("reset", chain, f"{flop} ({cell}): {pin} is not held inactive")
-        return self.clock_root(chain, flop)
+        state = model.flop_of(output)
+        domain = None
+        for pin in sorted(model.role_pins(state, ["clk"])):
+            domain = self.clock_root(chain, flop, pin)
+
+        roles = model.states[state][1]
+        for role in ("s", "r"):
+            if role in roles:
+                pins = sorted(model.cone(roles[role])[0])
+                values = self.pin_values(flop, "shift", pins)
+                if model.evaluate(roles[role], values) != 0:
+                    held = ", ".join(f"{pin}={shown(values[pin])}" for pin in pins)
+                    self.fault("reset", chain, f"{flop} ({cell}): clear or preset not held inactive in shift ({held})")
+
+        # Kit scan flops: SE must be 1 in shift and 0 in capture
+        if "SE" in model.inputs and "SI" in model.inputs:
+            select = self.net.net_of(flop, "SE")
+            shift = self.value(select, "shift")
+            capture = self.value(select, "capture")
+            if shift != 1 or capture != 0:
+                self.fault("enable", chain, f"{flop}: SE is {shown(shift)} in shift and {shown(capture)} in capture, "
+                           f"so scan_en does not steer its mux")
+            low = model.evaluate(output, {**self.pin_values(flop, "shift", model.inputs), "SE": 1, "SI": 0}, True)
+            return domain, "SI", low if low is not None else 1, True
+
+        # Other flops take the scan path through gates ahead of D
+        step = self.follow(flop, output, "shift", after_edge=True)
+        if step is None:
+            self.fault("enable", chain, f"{flop} ({cell}): no single input sets its next state in shift")
+            return domain, None, 0, False
+        return domain, step[0], step[1], self.blocked(flop, output, step[0], "capture", after_edge=True)
 
     # Walk one chain from its scan output back to its scan input
     def trace(self, chain):
@@ -124,53 +225,85 @@ class Tracer:
         segments = []       # (kind, name, length, parity, domain)
         seen = set()
         parity = 0
-        source = self.net.source(net)
-        if source is None or source[0] == "constant" or source[0] == "port":
-            self.fault("undriven_out", chain, f"{port} is {'undriven' if source is None else source[1]}")
-            return None
+        element = None      # flop or block whose scan input is being followed
+        steered = True      # scan_en steers the path since that element
+
         for _ in range(100000):
+            cause = "floating" if element else "undriven_out"
+            place = f"scan input of {element}" if element else port
             source = self.net.source(net)
             if source is None:
-                self.fault("floating", chain, f"net {net} in the chain is undriven")
+                self.fault(cause, chain, f"{place}: net {net} has no driver" if net else f"{place}: pin is unconnected")
                 return None
             if source[0] == "constant":
-                self.fault("floating", chain, f"net {net} in the chain is tied to {source[1]}")
+                self.fault(cause, chain, f"{place}: tied to {source[1]}")
                 return None
             instance, pin = source
+
+            # Chain start
             if instance == "port":
-                if pin != f"scan_in[{chain}]":
-                    self.fault("floating", chain, f"chain starts at port {pin}")
+                if pin != f"scan_in[{chain}]" or element is None:
+                    self.fault(cause, chain, f"{place}: comes from port {pin}")
                     return None
+                if not steered:
+                    self.fault("enable", chain, f"{element}: scan_en steers no mux between it and {pin}")
                 segments.reverse()
                 return {"segments": segments, "parity": parity}
+
             if (instance, pin) in seen:
                 self.fault("loop", chain, f"{instance}/{pin} is reached twice")
                 return None
             seen.add((instance, pin))
             cell = self.cell(instance)
-            kind = cell_kind(cell)
-            if kind == "scan_flop" and pin == "QN":
-                domain = self.check_flop(chain, instance)
-                segments.append(("flop", instance, 1, 1, domain))
-                parity ^= 1
-                net = self.net.net_of(instance, "SI")
-            elif kind == "buffer":
-                net = self.net.net_of(instance, "A")
-            elif kind == "inverter":
-                parity ^= 1
-                net = self.net.net_of(instance, "A")
-            elif cell in self.partitions and pin.startswith("scan_out["):
+            model = self.model(instance)
+
+            # Partition chains, traced at their own level
+            if cell in self.partitions and pin.startswith("scan_out["):
+                if not steered:
+                    self.fault("enable", chain, f"{element}: scan_en steers no mux between it and {instance}/{pin}")
                 inner = int(pin[len("scan_out["):-1])
                 length, inner_parity = self.partitions[cell][inner]
                 segments.append(("block", f"{instance}/{inner}", length, inner_parity, "core_clk"))
                 parity ^= inner_parity
+                element = f"{instance}/{inner}"
+                steered = True
                 net = self.net.net_of(instance, f"scan_in[{inner}]")
-            else:
-                self.fault("floating", chain, f"scan path driven by {cell} {instance}/{pin}")
+                continue
+
+            if model is None:
+                self.fault(cause, chain, f"{place}: driven by {cell} {instance}/{pin}")
                 return None
-            if net is None:
-                self.fault("floating", chain, f"{instance}: scan input is unconnected")
+
+            # A flop ends the walk from the element before it
+            if model.flop_of(pin) is not None:
+                if not steered:
+                    self.fault("enable", chain, f"{element}: scan_en steers no mux between it and {instance}")
+                domain, scan_pin, inversion, steered = self.check_flop(chain, instance, pin)
+                segments.append(("flop", instance, 1, inversion, domain))
+                parity ^= inversion
+                element = instance
+                if scan_pin is None:
+                    return None
+                net = self.net.net_of(instance, scan_pin)
+                continue
+
+            # Other cells pass the path only where scan_en and test_mode
+            # hold their other inputs
+            step = self.follow(instance, pin, "shift")
+            if step is None:
+                values = self.pin_values(instance, "shift", model.inputs)
+                pins = ", ".join(f"{name}={shown(values[name])}" for name in model.inputs)
+                if steered:
+                    self.fault(cause, chain, f"{place}: driven by {cell} {instance}/{pin}, "
+                               f"which no single input decides in shift ({pins})")
+                else:
+                    self.fault("enable", chain, f"{element}: the mux {cell} {instance} ahead of it is not "
+                               f"steered in shift ({pins})")
                 return None
+            if not steered and self.blocked(instance, pin, step[0], "capture"):
+                steered = True
+            parity ^= step[1]
+            net = self.net.net_of(instance, step[0])
         self.fault("loop", chain, "chain does not end")
         return None
 
@@ -350,15 +483,17 @@ def main():
         if cell not in directions:
             raise NetlistError(f"no pin directions for {cell}")
     net = Connectivity(module, directions)
-    progress(f"{len(module.instances)} instances, {len(net.driver)} driven nets")
+    functions = read_functions(args.models)
+    if not any(model.states for model in functions.values()):
+        raise NetlistError("the models hold no flop")
+    progress(f"{len(module.instances)} instances, {len(net.driver)} driven nets, {len(functions)} cell functions")
 
     clocks = [name for name in ("core_clk", "fabric_clk") if name in module.ports]
     stitched = read_chain_file(args.chain_file)
-    tracer = Tracer(net, clocks, partitions)
+    tracer = Tracer(net, functions, clocks, partitions)
     expected_clock = {c: "fabric_clk" if (c == 15 and "fabric_clk" in clocks) else "core_clk" for c in range(CHAINS)}
     results = {}
     members = set()
-    checks = []
 
     # Trace every chain from its output back to its input
     for chain in range(CHAINS):
@@ -368,16 +503,15 @@ def main():
         result = tracer.trace(chain)
         if result is None:
             results[chain] = None
-            progress(f"chain {chain}: broken")
+            progress(f"chain {chain}: broken, {tracer.faults[-1][2]}")
             continue
         flops = [segment for segment in result["segments"] if segment[0] == "flop"]
         blocks = [segment for segment in result["segments"] if segment[0] == "block"]
         length = sum(segment[2] for segment in result["segments"])
-        domains = {segment[4] for segment in result["segments"]}
+        domains = {segment[4] for segment in result["segments"] if segment[4]}
         members.update(segment[1] for segment in flops)
-        if domains != {expected_clock[chain]}:
-            tracer.fault("unclocked", chain, f"domains {sorted(d or 'none' for d in domains)}, "
-                         f"expected {expected_clock[chain]} alone")
+        if domains and domains != {expected_clock[chain]}:
+            tracer.fault("unclocked", chain, f"clocks {sorted(domains)}, expected {expected_clock[chain]} alone")
         if flops and "sync_stage1" in result["segments"][-1][1]:
             tracer.fault("domain", chain, f"ends on a synchronizer's first stage {result['segments'][-1][1]}")
         if chain not in stitched:
@@ -396,24 +530,31 @@ def main():
         progress(f"chain {chain}: {length} flops ({len(flops)} own, {len(blocks)} block segments), "
                  f"inverted {result['parity']}, {state}")
 
-    # Count scan flops outside every chain, the spares aside
-    left_out = [name for name, (cell, pins) in module.instances.items()
-                if cell_kind(cell) == "scan_flop" and not name.startswith("spare_") and name not in members]
-    for name in left_out:
-        tracer.fault("left_out", None, f"{name} is in no chain")
+    # Count scan flops outside every chain. Spares are left out, and so are
+    # the listed flops of a broken chain, whose break is reported already.
+    broken = set()
+    for chain in range(CHAINS):
+        if results[chain] is None:
+            broken.update(stitched.get(chain, {"flops": []})["flops"])
+    for name, (cell, pins) in module.instances.items():
+        model = functions.get(cell)
+        if model is None or "SI" not in model.inputs or not any(kind == "flop" for kind, _ in model.states.values()):
+            continue
+        if not name.startswith("spare_") and name not in members and name not in broken:
+            tracer.fault("left_out", None, f"{name} is in no chain")
+    if broken:
+        progress(f"{len(broken)} listed flops of broken chains are not counted as left out")
 
     # Report the faults by cause
     passed = 0
     failed = 0
-    for cause, text in list(CAUSES.items()) + [("domain", "chain ends on a synchronizer's first stage"),
-                                              ("length", "chain differs from the stitched chain file"),
-                                              ("left_out", "scan flop in no chain")]:
+    for cause, text in list(CAUSES.items()) + list(CHECKS.items()):
         found = [fault for fault in tracer.faults if fault[0] == cause]
         for _, chain, detail in found[:10]:
             print(f"scan:   chain {chain}: {detail}" if chain is not None else f"scan:   {detail}")
         if len(found) > 10:
             print(f"scan:   and {len(found) - 10} more")
-        print(f"scan: {text}: {len(found)} found: {'PASS' if not found else 'FAIL'}")
+        print(f"scan: {cause}: {text}: {len(found)} found: {'PASS' if not found else 'FAIL'}")
         if found:
             failed += 1
         else:
