@@ -27,7 +27,7 @@ The window decode's enable net, with 15 readers, moves from ``u_window.u_revb_ti
      - +14.6 ps, +5.6 ps (run 4)
      - +14.6 ps, +5.6 ps (run 2 below)
 
-Both revisions' worst setup path runs from ``part_index[1]`` to ``u_ctrl.delta[1]``. It lost 3.6 ps in the flow's extraction after the enable net was routed again beside it, and sign-off's own extraction shows no change.
+Both revisions' worst setup path runs from ``part_index[1]`` to ``u_ctrl.delta[1]``, with the same cell and wire delays in both routed reports. The 3.6 ps lies in the register that the port budgets count from: the flow takes the register nearest the mean clock arrival, which is ``u_window.stream_max[2][17]`` (329.1 ps) in revision A and ``u_compact.g_slot[105].couple[12]`` (332.7 ps) in revision B. Sign-off's own figure shows no change.
 
 The first whole run of revision B (build/signoff/kmb_join_revb.full1) read the bench while its revision B checks were being written in the working tree, and failed ``bench`` and ``coverage`` on a check that the corrected interface text no longer makes (doc/verification.rst, section Revision B). It does not count. The second run, on commit 3574376 with the final bench (``signoff run signoff/kmb_join_revb.toml -j 6 --record``, build/signoff/kmb_join_revb.full2, 27 minutes), ended::
 
