@@ -342,7 +342,7 @@ The first synthesis at W = 12 gave these sizes (records in ``runs/``, "First syn
      - First synthesis and floorplan
    * - Partition cells
      - 55,000
-     - 53,170 synthesized (commit f20f806)
+     - 53,170 synthesized (commit f20f806 of the earlier history)
    * - Partition standard-cell area
      - 6,970 um2
      - 8,084 um2 synthesized, 8,609 um2 with scan flops
@@ -351,7 +351,7 @@ The first synthesis at W = 12 gave these sizes (records in ``runs/``, "First syn
      - 193.968 x 133.380 um (die)
    * - Top cells
      - 35,000
-     - 48,907 synthesized (commit 31a1421)
+     - 48,907 synthesized (commit 31a1421 of the earlier history)
    * - Top cells at RTL freeze
      - 35,000
      - 60,584 synthesized (RTL of commit ebfb78e, laid out at 3915f2a)
@@ -367,7 +367,7 @@ The partition's count lies within 4% of its estimate at W = 12, which is the val
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen from commit 08ece9a on (a commit of the history that came before this repository's first commit, 0c7629d, which holds its whole tree). After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline below is fixed with it.
+The RTL is frozen as it stands at commit 0c7629d, this repository's first commit. The freeze was made at commit 08ece9a of the earlier history, and the RTL did not change between that commit and 0c7629d, so ``rtl/`` at 0c7629d is the frozen RTL. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline below is fixed with it.
 
 One RTL change has followed the freeze: commit ebfb78e keeps the reset synchronizer's test-mode bypass as one kit AND-OR cell for each copy, because sign-off's crossing check of the top's first whole run found ``core_rst_n`` reaching 820 clock-gate enables through a consensus term that synthesis had added to the bypass multiplexer.
 

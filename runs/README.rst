@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow or the bench that decided something. Slack is at the slow corner (SS, 5% OCV, 27 ps setup uncertainty) unless the stage says otherwise; hold is at the corner named. Placed and clock-tree figures use estimated wires, routed ones extracted wires. Records of the runs are the ``.rst`` files beside this one, and the pictures are the ``.png`` files.
+Each row is a run of the flow or the bench that decided something. Slack is at the slow corner (SS, 5% OCV, 27 ps setup uncertainty) unless the stage says otherwise; hold is at the corner named. Placed and clock-tree figures use estimated wires, routed ones extracted wires. Records of the runs are the ``.rst`` files beside this one, and the pictures are the ``.png`` files. A commit marked "of the earlier history" belongs to the history before this repository's first commit (0c7629d) and can't be checked out here, so the figures of its rows can't be rebuilt from this repository. The signed-off figures all come from commits that are here.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - Area (um2, std cells)
      - Record
    * - kmb_join
-     - ecdeb3f
+     - ecdeb3f of the earlier history
      - placement
      - -45.1
      - -432
@@ -27,7 +27,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 8,847
      - join-placement.rst
    * - kmb_join
-     - f20f806
+     - f20f806 of the earlier history
      - placement
      - +17.6
      - 0
@@ -37,7 +37,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 9,568
      - join-placement.rst
    * - kmb_join
-     - 66f4076
+     - 66f4076 of the earlier history
      - detailed route at 58%
      - \-
      - \-
@@ -47,7 +47,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - join-routing.rst
    * - kmb_join
-     - 48f54bb
+     - 48f54bb of the earlier history
      - GDS and views at 55%
      - +8.9 (sign-off +15.6)
      - 0
@@ -57,7 +57,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 10,145
      - join-routing.rst
    * - kmb_join
-     - b5627c3
+     - b5627c3 of the earlier history
      - GDS and views at 58%
      - +6.5 (sign-off +10.2)
      - 0
@@ -67,7 +67,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - join-routing.rst
    * - kmb_top
-     - 31a1421
+     - 31a1421 of the earlier history
      - placement
      - -221
      - -57,700
@@ -77,7 +77,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 9,366
      - top-placement.rst
    * - kmb_top
-     - 82dbd43
+     - 82dbd43 of the earlier history
      - clock tree
      - -44.4
      - -218
@@ -87,7 +87,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - top-routing.rst
    * - kmb_top
-     - 82dbd43
+     - 82dbd43 of the earlier history
      - detailed route, not converged
      - -98 (global route)
      - -339 (global route)
@@ -97,7 +97,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 12,581
      - top-routing.rst
    * - kmb_top
-     - f2c2c24
+     - f2c2c24 of the earlier history
      - global route (clean checkout, committed RTL)
      - -447.9
      - -54,313
@@ -107,7 +107,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 13,535
      - top-routing.rst
    * - kmb_top
-     - a2815e1
+     - a2815e1 of the earlier history
      - placement, front-end cells held in their column
      - -211.6
      - \-
@@ -117,7 +117,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - top-routing.rst
    * - kmb_top
-     - 6ee7704
+     - 6ee7704 of the earlier history
      - global route (clean checkout)
      - -126.1 (clock tree -254.3)
      - \-
@@ -127,7 +127,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - top-routing.rst
    * - kmb_join
-     - 4c85ff7
+     - 4c85ff7 of the earlier history
      - GDS, views, whole sign-off run 2
      - +9.8 (sign-off +14.1)
      - 0
@@ -137,7 +137,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 10,438
      - join-signoff.rst
    * - kmb_join
-     - f9e162c
+     - f9e162c of the earlier history
      - GDS and views, tree with a 50 ps sink-slew bound
      - +6.8 (sign-off +11.1)
      - 0
@@ -147,7 +147,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 10,508
      - join-signoff.rst
    * - kmb_top
-     - 8e84537
+     - 8e84537 of the earlier history
      - clock tree, trial 1 of the new floorplan
      - -39.2 (placed +2.6)
      - \-
@@ -157,7 +157,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - top-floorplan.rst
    * - kmb_top
-     - c6c4abd
+     - c6c4abd of the earlier history
      - global route, regions freed before the tree
      - -12.0 (clock tree -2.7)
      - \-
@@ -167,7 +167,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - \-
      - top-floorplan.rst
    * - kmb_top
-     - 66b88ab
+     - 66b88ab of the earlier history
      - GDS, routed and repaired, 40 um strips
      - -6.9
      - -6.9
@@ -177,7 +177,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 13,416
      - top-floorplan.rst
    * - kmb_top
-     - 66b88ab
+     - 66b88ab of the earlier history
      - whole sign-off run 1
      - -27.5 (sign-off)
      - -453.6 (sign-off)

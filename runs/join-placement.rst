@@ -11,27 +11,27 @@ The partition was placed at full size with scan flops, spares and the power grid
      - Setup WNS / TNS (ps)
      - Revision B pass WNS / TNS (ps)
      - Placed cells
-   * - 6d428db
+   * - 6d428db of the earlier history
      - first placement, medium synthesis effort
      - -78
      - -209
      - \-
-   * - ecdeb3f
+   * - ecdeb3f of the earlier history
      - high synthesis effort
      - -45.1 / -432
      - -135 / -27,659
      - 55,311
-   * - b2bcf5c
+   * - b2bcf5c of the earlier history
      - revision B tie and its net kept dont_touch
      - -33.9 / -147
      - -128.2 / -25,362
      - 55,314
-   * - 54229ac
+   * - 54229ac of the earlier history
      - private copies of both maxima per decode replica, last-lane compare timed in full
      - +6.2 / 0
      - +6.2 / 0
      - 59,400
-   * - f20f806
+   * - f20f806 of the earlier history
      - offset copy and parallel-prefix adder in the stream reader
      - +17.6 / 0
      - +17.6 / 0

@@ -12,12 +12,12 @@ Whole ``signoff run signoff/kmb_join.toml`` runs were made on the routed partiti
      - Failed checks
      - Time
    * - 1 (build/signoff/kmb_join.full)
-     - commit 5e6d4c9, clock tree at the tree builder's own slew aim
+     - commit 5e6d4c9 of the earlier history, clock tree at the tree builder's own slew aim
      - FAIL, 23 passed
      - structure, gatesim, coverage, clocks
      - 73 min
    * - 2 (build/signoff/kmb_join.full2, ``--record``)
-     - commit 4c85ff7, tree aimed at 70 ps through the clock path's transition limit
+     - commit 4c85ff7 of the earlier history, tree aimed at 70 ps through the clock path's transition limit
      - FAIL, 26 passed
      - clocks
      - 58 min
@@ -48,7 +48,7 @@ Run 1
     FAIL  clocks       8 of 10 items passed
             fail slew/func/TT: 60.428 ps (at most 60), u_match.mt_hit[6]$_SDFF_PP0_/CLK; 4 of 10852 pins over
 
-Fixes: the pair format's unused bits and the unread ``test_mode`` are listed under ``[[allow]]`` with their reasons (commit 4c85ff7). The RTL's own checks fired at cycle 0 in gate-level runs that start every flop at a random value; they now wait for a reset (4b45a40). The bench compiled wrongly under Verilator's line coverage, where a test of a class handle against null was dropped; the bench now marks the chunk in progress with a flag (cf5213d, doc/verification.rst). The clock tree was aimed at 70 ps at SS.
+Fixes: the pair format's unused bits and the unread ``test_mode`` are listed under ``[[allow]]`` with their reasons (commit 4c85ff7 of the earlier history). The RTL's own checks fired at cycle 0 in gate-level runs that start every flop at a random value; they now wait for a reset (4b45a40 of the earlier history). The bench compiled wrongly under Verilator's line coverage, where a test of a class handle against null was dropped; the bench now marks the chunk in progress with a flag (cf5213d of the earlier history, doc/verification.rst). The clock tree was aimed at 70 ps at SS.
 
 Run 2
 -----

@@ -12,17 +12,17 @@ Both levels were synthesized at full size with ``JOIN_LANES`` at its planned val
      - Registers
      - Estimate
    * - ``kmb_join``
-     - 76efebd
+     - 76efebd of the earlier history
      - 46,997
      - 10,226
      - 55,000
    * - ``kmb_join``, after the advance-loop changes
-     - f20f806
+     - f20f806 of the earlier history
      - 53,170
      - 10,852
      - 55,000
    * - ``kmb_top`` (partitions as boxes)
-     - 31a1421
+     - 31a1421 of the earlier history
      - 48,907
      - 13,095
      - 35,000

@@ -25,14 +25,14 @@ Trials
      - Placed WNS (ps)
      - After the tree (ps)
      - Crowded edges
-   * - before (CI, 6ee7704)
+   * - before (CI, 6ee7704 of the earlier history)
      - 280.4 x 560.8
      - 62.4 / 19
      - slices beside the partitions
      - -211.6
      - -254.3
      - 0 (global route unadjusted; detailed route did not converge)
-   * - 1 (8e84537)
+   * - 1 (8e84537 of the earlier history)
      - 298.2 x 596.4
      - 72.3 / 28
      - 27 x 77, density 0.45
@@ -101,7 +101,7 @@ Trial 8's outline and block were taken into the flow's defaults. Trial 9's gate 
 The clock tree
 --------------
 
-With the egress slices ungated, the tree still spread the registers over 225 to 250 ps, and the egress input slices were clocked 200 ps after the rest (910 ps against a median of 711 ps). Their leaf buffers drove 32 flops each over 60 to 80 um of wire (leaf slew 200 to 330 ps): the placement regions were still in force, the egress block was one of them, and the tree builder's buffers, which belong to no region, were kept out of it. Neither a bound on the sinks' slew nor on a cluster's span helped (skews of 204 to 271 ps). With every region freed before the tree is built (commit c6c4abd):
+With the egress slices ungated, the tree still spread the registers over 225 to 250 ps, and the egress input slices were clocked 200 ps after the rest (910 ps against a median of 711 ps). Their leaf buffers drove 32 flops each over 60 to 80 um of wire (leaf slew 200 to 330 ps): the placement regions were still in force, the egress block was one of them, and the tree builder's buffers, which belong to no region, were kept out of it. Neither a bound on the sinks' slew nor on a cluster's span helped (skews of 204 to 271 ps). With every region freed before the tree is built (commit c6c4abd of the earlier history):
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ With the strips at 30 um (die 313.2 x 626.4 um, merge strip 20.9 um) the router 
 Routed top
 ----------
 
-With the strips at 40 um and the straps held back (commits 6779b36 to 6063430), the flow ran from floorplan to GDS on 8 threads:
+With the strips at 40 um and the straps held back (commits 6779b36 to 6063430 of the earlier history), the flow ran from floorplan to GDS on 8 threads:
 
 .. list-table::
    :header-rows: 1
@@ -160,4 +160,4 @@ With the strips at 40 um and the straps held back (commits 6779b36 to 6063430), 
      - +10.9 (SS), +4.4 (FF)
      - extracted wires; the same 4 markers after their nets were taken up and routed again
 
-One setup miss is left, the reset copy of ``u_join1`` into the partition's ``core_rst_n`` (-6.9 ps, total -6.9 ps); the egress ports, which missed by up to 15.5 ps after the first two repairs, meet after the third. The routed figures come from the flow's own reports, which read the extracted wires from a SPEF; until commit 66b88ab the top's report extracted without reading the SPEF back and timed bare wires (hold -28.5 ps at FF that was not there).
+One setup miss is left, the reset copy of ``u_join1`` into the partition's ``core_rst_n`` (-6.9 ps, total -6.9 ps); the egress ports, which missed by up to 15.5 ps after the first two repairs, meet after the third. The routed figures come from the flow's own reports, which read the extracted wires from a SPEF; until commit 66b88ab of the earlier history the top's report extracted without reading the SPEF back and timed bare wires (hold -28.5 ps at FF that was not there).

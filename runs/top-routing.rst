@@ -1,12 +1,12 @@
 Top routing: the columns run out of vertical tracks
 ===================================================
 
-The top was taken through the clock tree, global route and a bounded detailed route (commits 3fda943, 57e89b6, 82dbd43), on the partition's routed views.
+The top was taken through the clock tree, global route and a bounded detailed route (commits 3fda943, 57e89b6, 82dbd43 of the earlier history), on the partition's routed views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage (82dbd43, netlist of 15:05)
+   * - Stage (82dbd43 of the earlier history, netlist of 15:05)
      - SS setup WNS / TNS (ps)
      - Hold (ps)
      - Notes
@@ -33,6 +33,6 @@ Cause. The global route ran with no layer adjustment, so it saw more capacity th
 
 Trial, not committed. With the die 16 um wider at exactly 2:1 (296.46 x 592.92 um, front end 71.5 um, egress 26 um) the first global route had 55 crowded edges, and the detailed route fell from 22,860 to 263 markers in nine passes, none of them M3 or M5 shorts (the rest at the partitions' pin edges). It was not taken, because placement then missed by 93 ps on scan links across the die and global route still ended with 557 crowded edges after the flow's second, incremental route.
 
-The committed RTL of the front end (commits 70705a0, 6d6953a, 8d16b68, which register the merge tree and every sorter layer) placed at -466 ps in the present floorplan, because timing-driven spreading carried front-end cells into the egress column. Commit a2815e1 takes them back to their column, and placement then gives -211.6 ps, the worst path now ``egress_tvalid``.
+The committed RTL of the front end (commits 70705a0, 6d6953a, 8d16b68 of the earlier history, which register the merge tree and every sorter layer) placed at -466 ps in the present floorplan, because timing-driven spreading carried front-end cells into the egress column. Commit a2815e1 of the earlier history takes them back to their column, and placement then gives -211.6 ps, the worst path now ``egress_tvalid``.
 
 Next steps: widen the die as in the trial, reorder the egress-column chains, mend the second global route, and free pin access at the partitions' M4 and M6 pin edges.

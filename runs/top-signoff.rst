@@ -4,7 +4,7 @@ Top sign-off runs
 First whole run
 ---------------
 
-One whole ``signoff run signoff/kmb_top.toml --record`` was made on the routed top of commit 66b88ab (build/signoff/kmb_top.full), on 6 cores, with the partitions as their views and GDS from commit f9e162c.
+One whole ``signoff run signoff/kmb_top.toml --record`` was made on the routed top of commit 66b88ab of the earlier history (build/signoff/kmb_top.full), on 6 cores, with the partitions as their views and GDS from commit f9e162c of the earlier history.
 
 It took 135 minutes and ended::
 
@@ -56,12 +56,12 @@ Figures (``--record``, in runs/signoff.csv)::
 Causes and what followed
 ------------------------
 
-* ``structure``: 15 nets with drivers that can fight, ``scan_out[0]`` to ``[14]``. The nets between ``u_join3``'s scan outputs and the port buffers kept the ports' names, so the netlist written from the layout made them second drivers of the ports. The final step now renames such nets (commit bb4458b). On the layout written again with that step, ``signoff run --only structure`` passes 7 of 7 items (build/signoff/top_structure2); no whole run has followed.
+* ``structure``: 15 nets with drivers that can fight, ``scan_out[0]`` to ``[14]``. The nets between ``u_join3``'s scan outputs and the port buffers kept the ports' names, so the netlist written from the layout made them second drivers of the ports. The final step now renames such nets (commit bb4458b of the earlier history). On the layout written again with that step, ``signoff run --only structure`` passes 7 of 7 items (build/signoff/top_structure2); no whole run has followed.
 * ``crossings``: ``core_rst_n`` reaches the clock gates' enables (820 pins) through the reset synchronizer's test-mode bypass. Synthesis builds the bypass multiplexer with a consensus term, ``~core_rst_n & hold``, which ``test_mode`` held at 0 does not block, so the structural check finds the port beyond the synchronizer although the function does not depend on it. The fix is to keep the multiplexer as a kit cell behind the synchronizer's wrapper, which changes the frozen RTL; not done.
 * ``clocks``: the egress output registers are clocked 54.6 ps ahead of the mean arrival (320 of 420 port registers over 45.45 ps). The output block sits at the east edge, nearest the end of the tree; the tree builder's bound of 80 ps leaves it room.
 * ``slack``: setup at SS -27.5 ps from the reset copy of ``u_join1`` into its ``core_rst_n``, and -10.6 ps from ``egress_tready`` to the output registers, 116 of 36,981 endpoints; hold met. The flow's own report on extracted wires gave -6.9 ps on the same reset path; the difference is the early output registers above and sign-off's own extraction.
 * ``electrical``: only the stale open-item row for the spare ties (the check itself passed), removed.
-* ``levels``: the partition's GDS of commit f9e162c, with the sharper clock tree, has had no whole run of its own; its last whole run (run 2) judged the GDS of commit 4c85ff7.
+* ``levels``: the partition's GDS of commit f9e162c of the earlier history, with the sharper clock tree, has had no whole run of its own; its last whole run (run 2) judged the GDS of commit 4c85ff7 of the earlier history.
 * ``routing``: the 4 markers that the flow reports (open item).
 * ``drc`` passed on 429 of the die's 2,145 windows.
 

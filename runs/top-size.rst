@@ -1,7 +1,7 @@
 Top size: where the cells came from
 ===================================
 
-The top synthesizes to 60,584 standard cells with the frozen RTL (commit ebfb78e, the netlist that the layout of 3915f2a took), against 48,907 cells at the first synthesis (commit 31a1421) and 35,000 in the first estimate. This record breaks the count down by unit and by kind of cell, traces the growth, and lists the cells that serve no function.
+The top synthesizes to 60,584 standard cells with the frozen RTL (commit ebfb78e, the netlist that the layout of 3915f2a took), against 48,907 cells at the first synthesis (commit 31a1421 of the earlier history) and 35,000 in the first estimate. This record breaks the count down by unit and by kind of cell, traces the growth, and lists the cells that serve no function.
 
 You can repeat every figure here, except the two probes named as run by hand:
 
@@ -218,13 +218,13 @@ Neither change adds or removes a flop. With the bypass multiplexer inferred, syn
 Growth since the first synthesis
 --------------------------------
 
-Commit 31a1421 and the commits between it and 0c7629d belong to the history that was not kept, so their RTL can't be synthesized. The growth of 11,677 cells is therefore traced from the figures of the first-count record (runs/synthesis-first-count.rst), the commits that the placement and routing records name (runs/top-placement.rst, runs/top-routing.rst), and probes that set one parameter of today's RTL back and synthesize it again. Note that 48,907 may count the ten macros as well, which does not matter here.
+Commit 31a1421 and the commits between it and 0c7629d belong to the earlier history, which was not kept, so their RTL can't be synthesized. The growth of 11,677 cells is therefore traced from the figures of the first-count record (runs/synthesis-first-count.rst), the commits that the placement and routing records name (runs/top-placement.rst, runs/top-routing.rst), and probes that set one parameter of today's RTL back and synthesize it again. Note that 48,907 may count the ten macros as well, which does not matter here.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 31a1421 (record)
+     - 31a1421 of the earlier history (record)
      - Frozen RTL
      - Change
    * - Flops
@@ -280,9 +280,9 @@ The probes, each against the frozen RTL (``build/size/probes.txt``):
 
 These account for the growth as follows:
 
-1. The sorter. At ``STAGE_LAYERS`` = 2 the sorter has 3,189 flops, which matches the record's "about 3,200". The records name the change: the run sorter registers after every compare-exchange layer (commits 70705a0, 6d6953a, 8d16b68, for the merge-tree path at -221 ps). It costs 3,263 cells in the sorter: 2,651 flops, 1,655 inverters, and 1,029 fewer logic cells, since each stage's logic is shallower.
+1. The sorter. At ``STAGE_LAYERS`` = 2 the sorter has 3,189 flops, which matches the record's "about 3,200". The records name the change: the run sorter registers after every compare-exchange layer (commits 70705a0, 6d6953a, 8d16b68 of the earlier history, for the merge-tree path at -221 ps). It costs 3,263 cells in the sorter: 2,651 flops, 1,655 inverters, and 1,029 fewer logic cells, since each stage's logic is shallower.
 2. The merge. Today's merge FIFOs hold 4,710 flops. With two places fewer in each leaf FIFO they hold 4,080, which matches the record's "about 4,100", so the leaf FIFOs most likely grew from three places to five when the merge tree was registered between leaf and root (the credit counter must cover the two register delays). That the leaf FIFOs were three places long is an inference from the count, not a record. The two places cost 2,025 cells in the merge. The leaf-to-root registers themselves (``leaf_data_q``, ``leaf_push_q``, ``leaf_pop_q`` and the credit counters) are 322 flops, about 650 cells with their inverters. They have no parameter, so no probe prices them.
-3. The reset synchronizer copies (commits 28e0410 and b3adf11, six copies) add 5 flops and 5 kept bypass cells, about 15 cells.
+3. The reset synchronizer copies (commits 28e0410 and b3adf11 of the earlier history, six copies) add 5 flops and 5 kept bypass cells, about 15 cells.
 4. The inverters come with the flops. Of the 4,152 added flops, about nine in ten bring an inverter. Allowing the kit's smallest cells, which include inverting complex gates, removes 4,333 inverters but adds 4,324 logic cells, so another choice of cells does not remove this cost.
 
 Items 1 to 3 explain about 6,000 of the 11,677 cells. The rest, about 3,500 in the front end and 2,200 in egress and the other units, is not attributed. It may hold changes that no record names, such as the merge nodes' copy of the remainder register (468 flops) or the egress input slices, and it also holds synthesis variation: the merge's logic moved by 589 cells between 0c7629d and ebfb78e, and by 899 in the sorter probe, with no change to the merge's RTL. Differences of a unit's logic below about 1,000 cells are therefore not taken as causes.
@@ -324,7 +324,7 @@ In the routed netlist, 31 clock-tree buffers drive only the spare flops of the e
 Not run or not checked
 ----------------------
 
-* The RTL of 31a1421 and of the commits up to 0c7629d is not in this repository, so the growth before 0c7629d rests on records and probes, and about half of it is not attributed.
+* The RTL of 31a1421 of the earlier history and of the commits up to 0c7629d is not in this repository, so the growth before 0c7629d rests on records and probes, and about half of it is not attributed.
 * A cell without an RTL name is counted by the rule above. Logic between units goes to the unit it feeds, so bank A's write multiplexer counts with bank A, although the RTL puts it in ``kmb_front``.
 * The constant and duplicated flops are found by structure in one synthesized netlist and by the probe without register keeping. No proof covers flops that are equal but fed by different nets, so the tag copies of the other FIFO slots rest on reading the RTL.
 * The partition (``kmb_join``) was not broken down.
