@@ -113,6 +113,9 @@ signoff:
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+# Revision B's configurations name the patched RTL and its design files,
+# which its flows don't write
+signoff-kmb_join_revb signoff-kmb_top_revb: revb-rtl
 signoff-kmb_join signoff-kmb_top signoff-kmb_join_revb signoff-kmb_top_revb: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
