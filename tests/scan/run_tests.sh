@@ -72,8 +72,8 @@ count $verdict
 # Each planted fault must fail the trace, which must name its cause. As in
 # the scan check, the shift runs only where the trace passes. SHIFT_ALL=1
 # also runs it wherever the trace could write a testbench, to show what the
-# shift alone sees. Note that the shift with an undriven clock net takes
-# about 7 minutes, against seconds for the others.
+# shift alone sees. Note that a shift of a planted netlist took from 10 s
+# to about 7.5 minutes a case, so only the trace-passing cases run by default.
 while read -r name cause; do
   case_start=$SECONDS
   mkdir -p "$out/$name"
