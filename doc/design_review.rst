@@ -51,7 +51,7 @@ First review
      - The FIFO write pointer is clocked through a gate enabled by a push. Push is low during reset, so the pointer never sees an edge, keeps its power-up value, and ``egress_tvalid`` rises before any chunk.
      - High
      - ``kmb_clock_gate`` ORs its domain's reset into the enable.
-     - The four-state reset simulation, sign-off check ``gatesim`` (random start states)
+     - The four-state reset simulation (``make check-reset``: a 16-cycle functional reset, and a test-mode copy with one edge of each reset and the stream ready inputs unknown, seen to fail on six RTL copies that each lose one control output's reset, ``runs/check-faults.rst``), sign-off check ``gatesim`` (random start states)
    * - R8
      - A master writes in the first fabric cycle after reset while a reset synchronizer still holds the register file, so the write is lost with an OKAY response. In the core, a synchronous reset synchronizer keeps ``ingest_tready`` high for up to three cycles after ``core_rst_n`` falls.
      - High
