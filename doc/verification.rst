@@ -127,84 +127,132 @@ Note that a coverage build of Verilator 5.046 once miscompiled the testbench. It
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, at each level, and a mutant is caught when a run fails or hangs. The bars are 26 of 30 and 14 of 20. A mutant that sign-off proves to change no output is replaced and not counted. At the partition level the mutants sit in ``u_join0``, which the top bench drives in place.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, at each level, and a mutant is caught when a run fails or hangs. The bars are 26 of 30 and 14 of 20. A mutant that sign-off proves to change no output is replaced and not counted. At the partition level the mutants sit in ``u_join0``, which the top bench drives in place. The counts below come from the signed-off whole runs, whose lists and verdicts are in ``mutants/mutants.csv`` of each run folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 24 36
+   :widths: 14 22 22 22 20
 
    * - Level
+     - Run
      - All modules
      - Control logic
-     - Run
-   * - ``kmb_top``
-     - 29 of 30 (2 more proved equivalent)
-     - 18 of 20 (1 more set aside)
-     - ``make mutants-kmb_top``, on commit 2c2eeac
+     - Survivors
    * - ``kmb_join``
-     - 29 of 30 (1 more proved equivalent)
+     - run 4, commit b5601fb (``build/signoff/kmb_join.full4``)
+     - 29 of 30, 1 more proved equivalent (1)
      - 16 of 20
-     - ``make mutants-kmb_join``, on commit 8a0edca, whose partition RTL is unchanged at 2c2eeac
+     - 30; 90, 92, 94, 100
+   * - ``kmb_top``
+     - run 4, commit 3915f2a (``build/signoff/kmb_top.full4``)
+     - 29 of 30, 2 more proved equivalent (7, 10)
+     - 18 of 20, 1 more set aside (91)
+     - 5; 97, 106
+   * - ``kmb_join_revb``
+     - run 3, commit 96a66ff (``build/signoff/kmb_join_revb.full3``)
+     - 28 of 30, 1 more proved equivalent (1)
+     - 16 of 20
+     - 3, 30; 90, 92, 94, 100
+   * - ``kmb_top_revb``
+     - run 3, commit 2954ac2 (``build/signoff/kmb_top_revb.full3``)
+     - 29 of 30, 2 more proved equivalent (7, 10)
+     - 18 of 20, 1 more set aside (91)
+     - 5; 97, 106
 
-Before the checks of commit 8a0edca, the top caught 28 of 30 and 16 of 20. Three of its six survivors are caught now. Mutant numbers are those of the run on commit 2c2eeac.
+Revision B draws the same mutants as revision A, since the patch leaves their lines in place, and the only new survivor is the partition's mutant 3. Sign-off's own proof decided none of the survivors. At the top its Yosys was killed for memory (exit -9) before it tried them, and at the partition level the proofs were still open at their time limit.
+
+Settling the survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-mutants`` settles each survivor on its own unit. It applies the change to a copy of the RTL under ``build/mutants_settle/NAME/rtl``, from the list in ``tests/cases/mutants/mutants.toml``, and then does one of two things:
+
+- Test: a unit bench under ``tests/mutants/`` must pass on the RTL and fail, by its own ``FAIL`` line, on the copy. A bench that fails to build does not count as a kill.
+- Proof: the mutated unit is synthesized, its netlist is first proved equal to the mutated RTL, and then proved against the original RTL from a reset, with the constants listed below (``tools/mutant_proof.sh``). Only an answer of the checker counts, so an undecided or timed-out proof is not a pass.
+
+The target prints each verdict (killed, proved equivalent or open) with its time, and fails when any case ends other than the list expects. The whole target took 100 s on 4 threads, 67 s of it for the proof ``top-106-valid``. Set ``MUTANT_ONLY=NAME`` to run one case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 50
+   :widths: 12 34 14 40
 
    * - Mutant
      - Change
-     - Caught by
-   * - 13
-     - Bit 7 of partition 3's backlog count stuck at 0 (``kmb_join_fifo``, ``backlog_in``)
-     - ``sparse``: partition 3 sent none of the 40 beats after the first four, against at least 36
-   * - 102
-     - Partition 2's FIFO treats every beat as an end record when it picks the bypass (``kmb_join_fifo``, ``in_order``)
-     - ``workload``: ``chunk_cycles`` 5,139 against the goal of 4,096
-   * - 109
-     - One compare node stuck at 0 in the last stream decode replica of partition 1 (``kmb_join_pkg``, ``order_below``)
-     - ``edges``: the run inside the far x face lost 6 pairs
+     - Verdict
+     - How
+   * - ``kmb_join`` 30
+     - Near row 1, group 3 of the list prefetch reads the row pick copy of group 1 (``kmb_join_prefetch``, ``row_pick[g]``)
+     - proved equivalent
+     - ``kmb_join_prefetch`` with the list's entry width (``BITS`` = 33), from a reset, no constants. Every copy of the row pick is reset, cleared and loaded alike.
+   * - ``kmb_join`` 90
+     - An end record may bypass the SRAM while the last SRAM read is still landing (``kmb_join_fifo``, ``in_order``)
+     - killed
+     - ``join_fifo_tb`` sends an end record in the cycle in which the last SRAM beat is being read and checks that ``fifo_hold`` is high in the next cycle, because the end record must wait in the SRAM. The mutant lets it bypass with the hold low. Beat order is unchanged.
+   * - ``kmb_join`` 92
+     - Compaction slot 81's clock gate no longer opens in reset (``kmb_clock_gate``, ``~rst_n``)
+     - open
+     - Not equivalent at the unit, see below.
+   * - ``kmb_join`` 94
+     - Compaction slot 28 is written in every cycle in which its row is written (``kmb_join_compact``, ``column_take[4]``)
+     - killed
+     - ``join_compact_tb`` fills the buffer with ``fifo_hold`` high while hits keep arriving for the four cycles after the first cycle of ``cp_hold``, the most that compaction allows for, in 150 rounds that start from varied write positions. The buffer then holds 112 of its 120 slots, and the extra write overwrites a couple that has not been sent. The pair check fails.
+   * - ``kmb_join`` 100
+     - Compaction column 11 is written in every cycle (``kmb_join_compact``, ``column_take[11]``)
+     - killed
+     - ``join_compact_tb``, as for 94.
+   * - ``kmb_top`` 5
+     - Partition 2 pulses ``stat_join_done`` for an empty chunk in the ``CLEAR`` state as well as in ``IDLE`` (``kmb_join_ctrl``, ``state == IDLE``)
+     - killed
+     - ``join_ctrl_tb`` offers an empty chunk in the first cycle of every clear and in every run, and counts one ``join_done`` per chunk taken. The mutant adds a pulse for each offer in ``CLEAR``.
+   * - ``kmb_top`` 97
+     - The first block choice of merge leaf 0 compares the two heads wrongly when they agree from x bit 1 (key bit 26) upward (``kmb_merge_node``, ``take_y_next``)
+     - killed
+     - ``merge_node_tb`` runs 200 merges through two run FIFOs, half of them with heads that agree from bit 26 up, checks the merged order and that the first block taken is the one with the smaller head. The mutant takes the wrong first block in 64 merges, and its merged order is right in all 200.
+   * - ``kmb_top`` 106
+     - Output stage entry 1 of partition 3 loads on every bypass while the stage keeps no beat (``kmb_join_fifo``, ``read_pending & bypass``)
+     - open
+     - Not equivalent at the unit, see below.
+   * - ``kmb_join_revb`` 3
+     - ``equal_enable`` stuck at 1 in stream decode replica 0 (``kmb_join_decode``, ``~equal_enable``)
+     - proved equivalent
+     - ``kmb_join_decode`` with ``OR_EQUAL`` = 0, with ``equal_enable`` held at 1.
 
-Every other survivor passes all eleven runs, and each is explained below. At the top, the eleven logs with mutant 6 or 106 equal those without a mutant, and mutant 98 differs only as noted. Sign-off did not decide any of them. At the top its proof was killed (exit -9) before it tried them, and at the partition level the proofs were still open at their time limit. They are therefore listed as survivors, not as proved.
+Note that the kills of 90, 94, 100, 5 and 97 are made at the unit, by stimulus or checks that the top bench cannot make. At the partition level 94 and 100 stay unseen because, by the earlier argument (not checked again here), at most two windows of hits follow ``cp_hold``, well inside the allowance, 5 because the top broadcasts a chunk only to a partition that has reported the previous one done, and 90 and 97 because they change only when a beat leaves, which the specification leaves free within the goal.
+
+Assumptions of the proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sequential proof starts from two cycles of ``rst_n`` low and then takes any input sequence, later resets included. The partition's reset is held far longer, so this covers it. Registers without a reset power up at any value (the checker's setting for them that lets nothing off). The constants are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 30 52
+   :widths: 18 14 68
 
-   * - Level
-     - Mutant
-     - Change
-     - Why no test can tell it apart
-   * - ``kmb_top``
-     - 6
-     - Partition 2 pulses ``stat_join_done`` for an empty chunk in the ``CLEAR`` state as well as in ``IDLE`` (``kmb_join_ctrl``, ``state == IDLE``)
-     - A chunk reaches a partition only after the partition has pulsed ``stat_join_done`` for the previous one, which leaves its control in ``IDLE``, so a chunk never arrives in ``CLEAR``.
-   * - ``kmb_top``
-     - 98
-     - The first block choice of merge leaf 0 compares the two heads wrongly when they agree from x bit 1 upward (``kmb_merge_node``, ``take_y_next``)
-     - The first block of a merge only loads the remainder and is never pushed on its own, so either choice gives the same sorted output. The choice can only delay the first step until the chosen reader holds two blocks. The pairs were the same in every run, and chunk ends moved by up to 4 cycles in ``random`` and ``core_reset``. The specification leaves that timing free.
-   * - ``kmb_top``
-     - 106
-     - Output stage entry 1 of partition 3 loads on every bypass while the stage keeps no beat (``kmb_join_fifo``, ``read_pending & bypass``)
-     - The extra load happens only when entry 1 holds no beat, and entry 1 is loaded again before it is ever read.
-   * - ``kmb_join``
-     - 30
-     - Near row 1, group 3 of the list prefetch reads the row pick copy of group 1 (``kmb_join_prefetch``, ``row_pick[g]``)
-     - Every copy of the row pick is reset, cleared and loaded with the same value in the same cycle, so copy 1 always equals copy 3.
-   * - ``kmb_join``
-     - 90
-     - An end record may bypass the SRAM while the last SRAM read is still landing (``kmb_join_fifo``, ``~read_pending``)
-     - The output stage takes the landed beat before the bypass beat in the same cycle, so the end record still leaves last. Only the time at which it leaves changes, which the specification leaves free.
-   * - ``kmb_join``
-     - 92
-     - Compaction slot 81's clock gate no longer opens in reset (``kmb_clock_gate``, ``~rst_n``)
-     - The slot register has no reset, and every slot is written before its beat is read.
-   * - ``kmb_join``
-     - 94, 100
-     - Compaction columns 4 and 11 are written in every cycle (``kmb_join_compact``, ``column_take``)
-     - The write reaches only the twelve slots from the write pointer on. The hold stops the windows once the buffer would pass its hold level of 52 slots, with at most two windows of hits still on their way, so the buffer holds no more than about 80 of its 132 slots. Those twelve slots therefore never hold a couple that waits to be read, and each is written again before its beat is read. A trial run, not kept in the bench, that held ``egress_tready`` low through a wall and so filled the compaction buffer to its hold did not catch either mutant.
+   * - Constant
+     - Mutants
+     - Why the design holds it
+   * - ``equal_enable`` = 1
+     - 3
+     - In revision B every stream decode replica takes ``equal_enable`` from ``u_window.u_revb_tie``, whose cell ``eco/revb.patch`` changes to ``TIEHIx1_ASAP7_75t_R``. The runner checks that the patch still holds that cell, that ``kmb_join_window`` still connects it, and that the patch changes neither the decode nor the window. Without the constant the same proof finds the copies different (case ``join_revb-3-untied``).
+   * - ``scan_en`` = 0
+     - 92, 106
+     - ``scan_en`` is the shift enable of the ``shift`` mode and is low in ``func``. In shift the flops take their scan inputs, so no functional output is defined there, and sign-off's own proof holds the clock gates' test pin at 0 too.
 
-Sign-off's whole runs on the present layouts drew their own mutants: the partition's run 4 (commit b5601fb) caught 29 of 30 and 16 of 20, with the survivors 30, 90, 92 and 100 above; the top's second run (commit cdfdcae) caught 28 of 30, with 2 more proved equivalent, and 18 of 20, with 1 set aside. Its survivors are 5 (as 6 above, in partition 2), 97 (as 98 above) and 106 (as above), and one new one, 24: the test-mode inverter's output stuck at 1 at the bypass cell of reset copy 5 (``kmb_reset_sync``, ``test_mode_n``). In functional mode ``test_mode`` is low and the inverter's output is 1 anyway. In test mode the mutant lets ``hold_stage2[5]`` through beside ``core_rst_n``, so the copy that resets ``u_join3`` stays out of reset for up to two clocks after ``core_rst_n`` falls. The bench's only test-mode reset lasted eight cycles, in which the synchronizer catches up within two, so none of its runs could see this. The run ``core_reset`` now adds a one-cycle core reset in test mode, in mid-traffic, after the eight-cycle one (commit 494c302). With the mutation applied by hand to a copy of ``kmb_reset_sync`` (input ``B1`` of copy 5 tied to 1), ``u_join3`` misses that reset and the run fails with 142 pair differences in the next chunk and stray beats after it; the unmutated RTL passes. Sign-off's own mutant run has not yet been repeated on that bench.
+The proofs of 92 and 106 wrap the unit in registers on every input (``tests/cases/mutants/*_inputs_registered.sv``). Every input of these units comes from a flop on the core clock, and the reset synchronizer releases after an edge, so no input is low in the clock gates' latch phase and high at the edge. Without the registers the checker changes ``rst_n`` between the two and finds differences that the partition cannot show.
+
+Open mutants
+~~~~~~~~~~~~
+
+Mutants 92 and 106 change an output of their unit, and the checker's traces were followed to the cause:
+
+- 106: a core reset while the output stage holds exactly one beat copies entry 1 into entry 0 through the gates that the reset opens. The mutant has loaded entry 1 at the last bypass, so ``pair_data`` differs while ``pair_valid`` is low. A trial simulation of both copies side by side, not kept in the repository, shows it: after such a reset the first slot reads ``00000000`` in the RTL and ``21234567`` in the mutant. With ``pair_data`` masked by ``pair_valid`` the proof passes (case ``top-106-valid``), so no valid beat changes.
+- 92: a core reset that starts while the read pointer is on beat 20 loads that beat into the output register through the gate that the reset opens. Where slot 81 has not been written since the previous reset, the RTL holds what it loaded in that reset and the mutant an older value, so ``beat_data`` differs while ``beat_valid`` is low. A trial simulation showed it as well, with slot 81 unknown in the mutant and defined in the RTL. The proof with ``beat_data`` masked by ``beat_valid``, with the window stopped as compaction allows for (case ``join-92-valid``), ended undecided after 540 s, so that claim is unproved. It runs only when named. ``join_compact_tb`` checks the property behind it in simulation: every slot that a sent beat shows has been written since the reset. That check fails on a copy that shows every slot of an end beat.
+
+The interface leaves data free while valid is low, so no check of the bench can fairly catch either mutant. The earlier argument for 106 (entry 1 is loaded again before it is ever read) missed the copy that a reset makes.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+``make mutants`` on commit 2c2eeac drew the same lines with other numbers (the top's 6, 98 and 106 are 5, 97 and 106 above). Before the checks of commit 8a0edca the top caught 28 of 30 and 16 of 20. The bench now catches three of those survivors: 13 (``sparse``, the backlog rank), 102 (``workload``, ``chunk_cycles`` 5,139) and 109 (``edges``, 6 pairs lost at the far x face). The top's second whole run (commit cdfdcae) also left mutant 24, the test-mode inverter of reset copy 5 stuck at 1 (``kmb_reset_sync``, ``test_mode_n``). The run ``core_reset`` now adds a one-cycle core reset in test mode after the eight-cycle one (commit 494c302), and with the mutation applied by hand it fails with 142 pair differences. The fourth whole run catches 24 with that run.
 
 Revision B
 ----------
@@ -222,8 +270,7 @@ In revision A the same stimulus must leave bit 3 at 0 and ``irq`` unaffected. Th
 Open points
 -----------
 
-- The top's fourth whole run (commit 3915f2a) caught 29 of 30, with 2 more proved equivalent, and 18 of 20 of the control draw, with 1 set aside; mutant 24 is caught there by the run ``core_reset``. Its survivors are 5 and, in the control draw, 97 and 106, all discussed above.
-- Eight mutants survive in the runs of the table above, three at the top and five at the partition level, and sign-off's own draw on the top of commit cdfdcae left mutant 24, which the one-cycle test-mode reset of the run ``core_reset`` now catches in a hand-made copy of the mutation. Each is explained above, but none is proved, because sign-off's proof was killed at the top and reached no answer within its time at the partition level. Mutants 98 (top) and 90 (partition) change only when a beat leaves, and no check of the bench can see that, because the specification leaves the timing free within the goal.
+- Two survivors of sign-off's mutant draws stay open, 92 at the partition level and 106 at the top, because each changes data while its valid is low (section Open mutants). That 92 changes no valid beat is unproved.
 - The eleven runs sit close to sign-off's guide of 40 s together on a loaded machine. With the revision B checks (commit edabfec), sign-off's ``rtl_simulation_s`` read 35.8 s for revision A and 31.2 s for revision B at a load average of about 8.5 on 15 cores, and 26.6 s for revision B on a quieter machine. The checks added 6.1% of simulated cycles. ``workload`` alone takes 13 to 16 s.
-- A whole sign-off run of revision B at each level judges its bench, coverage and mutants on the patched RTL (``runs/revb.rst``). The partition's revision B run covered 400 of 400 lines and 125 of 125 branches, as revision A's, since the patch changes only the tie cell there. It left one new mutant alive, 3 (``equal_enable`` stuck at 1 in a stream decode replica), which cannot differ in revision B because that input is the tie-high cell's constant 1; sign-off did not prove it.
+- A whole sign-off run of revision B at each level judges its bench, coverage and mutants on the patched RTL (``runs/revb.rst``). The partition's revision B run covered 400 of 400 lines and 125 of 125 branches, as revision A's, since the patch changes only the tie cell there. It left one new mutant alive, 3, which ``make test-mutants`` proves equivalent with the tie-high cell's constant (section Mutants).
 - Coverage counts the RTL only as the bench reaches it in place. The partition's ports are driven only in the ways that the top drives them, so behaviour that the top never asks for, such as a broadcast during a join, is neither covered nor checked.
