@@ -114,13 +114,13 @@ Sign-off counts every line and branch of the RTL that the runs reach, with each 
    * - ``kmb_top``
      - 100% (1,089 of 1,089)
      - 100% (377 of 377)
-     - ``make coverage``, on commit 2c2eeac
+     - ``make coverage``, on commit 2c2eeac of the earlier history
    * - ``kmb_join``
      - 100% (400 of 400)
      - 100% (125 of 125)
-     - ``make coverage``, on commit 2c2eeac
+     - ``make coverage``, on commit 2c2eeac of the earlier history
 
-One branch is left out at both levels: the first arm of the write column's wrap in ``kmb_join_compact`` (``column_sum >= 2 * LANES``, lines 239 to 241), which cannot be reached. The column sum is the write column (at most ``LANES - 1``) plus the couples stored in the cycle. Without a chunk end that is at most ``LANES`` couples. With a chunk end it is the pad alone, at most four, because the end arrives one cycle after the last window has left the match array, with no hits beside it. The sum therefore stays below ``2 * LANES`` for every ``JOIN_LANES`` from 4 up. Both sign-off configurations exclude this branch under ``[[coverage.exclude]]`` with that reason. Before the exclusion, on commit 8a0edca, the top reached 99.72% of lines and 99.73% of branches, and the partition 99.26% and 99.21%.
+One branch is left out at both levels: the first arm of the write column's wrap in ``kmb_join_compact`` (``column_sum >= 2 * LANES``, lines 239 to 241), which cannot be reached. The column sum is the write column (at most ``LANES - 1``) plus the couples stored in the cycle. Without a chunk end that is at most ``LANES`` couples. With a chunk end it is the pad alone, at most four, because the end arrives one cycle after the last window has left the match array, with no hits beside it. The sum therefore stays below ``2 * LANES`` for every ``JOIN_LANES`` from 4 up. Both sign-off configurations exclude this branch under ``[[coverage.exclude]]`` with that reason. Before the exclusion, on commit 8a0edca of the earlier history, the top reached 99.72% of lines and 99.73% of branches, and the partition 99.26% and 99.21%.
 
 Note that a coverage build of Verilator 5.046 once miscompiled the testbench. It dropped the null test from ``sending == null && !ingest_hold && ingest_queue.size() > 0``, so the bench took a new chunk from its queue every cycle and ended each chunk after a few beats, and every run failed with thousands of pair differences. The C++ generated with coverage held 20 null tests, against 21 without it. The bench now marks the chunk in progress with a flag (``sending_active``) and holds no null test on a handle. Keep it that way when you extend it.
 
@@ -252,7 +252,7 @@ The interface leaves data free while valid is low, so no check of the bench can 
 Earlier draws
 ~~~~~~~~~~~~~
 
-``make mutants`` on commit 2c2eeac drew the same lines with other numbers (the top's 6, 98 and 106 are 5, 97 and 106 above). Before the checks of commit 8a0edca the top caught 28 of 30 and 16 of 20. The bench now catches three of those survivors: 13 (``sparse``, the backlog rank), 102 (``workload``, ``chunk_cycles`` 5,139) and 109 (``edges``, 6 pairs lost at the far x face). The top's second whole run (commit cdfdcae) also left mutant 24, the test-mode inverter of reset copy 5 stuck at 1 (``kmb_reset_sync``, ``test_mode_n``). The run ``core_reset`` now adds a one-cycle core reset in test mode after the eight-cycle one (commit 494c302), and with the mutation applied by hand it fails with 142 pair differences. The fourth whole run catches 24 with that run.
+``make mutants`` on commit 2c2eeac of the earlier history drew the same lines with other numbers (the top's 6, 98 and 106 are 5, 97 and 106 above). Before the checks of commit 8a0edca of the earlier history the top caught 28 of 30 and 16 of 20. The bench now catches three of those survivors: 13 (``sparse``, the backlog rank), 102 (``workload``, ``chunk_cycles`` 5,139) and 109 (``edges``, 6 pairs lost at the far x face). The top's second whole run (commit cdfdcae) also left mutant 24, the test-mode inverter of reset copy 5 stuck at 1 (``kmb_reset_sync``, ``test_mode_n``). The run ``core_reset`` now adds a one-cycle core reset in test mode after the eight-cycle one (commit 494c302), and with the mutation applied by hand it fails with 142 pair differences. The fourth whole run catches 24 with that run.
 
 Revision B
 ----------
@@ -266,6 +266,32 @@ Revision B's RTL is revision A's with ``eco/revb.patch`` applied to a copy. Its 
 - ``regs``: the whole ``STATUS`` word is compared at the end.
 
 In revision A the same stimulus must leave bit 3 at 0 and ``irq`` unaffected. The first version of these checks held the design to a hold of 12 fabric cycles after the last overlong beat, which an earlier wording of the interface promised. The design holds the bit only while the crossing's request is up, about 3 fabric cycles after the last beat, so ``repeat`` failed on revision B with 5 errors. The design follows the plan here (the sticky bit is set on the synchronized request), so the interface text was corrected, and the check of a write 6 cycles after the last beat, whose outcome the corrected text leaves open, was replaced by the check of a write 13 cycles after it. Both revisions pass all eleven runs with the final bench (commit edabfec).
+
+The project's own checks
+------------------------
+
+Each of the project's own checks has a bad-input test that must see it fail, with the cause named, while the design as built passes. The inputs are in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad inputs
+     - Command, record
+   * - Scan trace and shift
+     - Each cause of a broken chain that "Testing Lab Assignment II" lists in its Lab 2 answers (floating scan input, flop not on a scan clock, clear not held in shift, scan enable not steering the mux, loop, scan output not driven by a flop, clock gate not forced open, both as a kit clock gate and as an AND gate), planted one at a time in revision B's routed top netlist on the spare flops that joined chains 0 and 15
+     - ``make test-scan-faults``, ``runs/scan-faults.rst``
+   * - Four-state reset
+     - Six RTL copies, and their synthesized netlists, that each lose the reset of one control output's register (``irq``, ``ingest_tready``, ``egress_tvalid``, ``stat_backlog`` among them)
+     - ``make test-check-reset``, ``runs/check-faults.rst``
+   * - Equivalence
+     - The partition's routed netlist with one AND turned OR, with two inputs of a gate swapped, with a one-second budget, and missing
+     - ``make test-check-equiv``, ``runs/check-faults.rst``
+   * - Flow gate
+     - Routed reports with negative slack, a router marker or an unconstrained endpoint, each listed and not listed in the open items, and reports missing, empty or cut short
+     - ``make test-flow-gate``, ``runs/check-faults.rst``
+
+The reset check runs two copies of each level in one simulation: the 16-cycle functional reset, and a test-mode copy in which each reset is low for one clock edge and the stream ready inputs stay unknown. The first copy alone missed three of the six lost resets, because the long reset flushed them before a port showed them. The shift simulation alone misses a scan enable tied low on a spare flop that revision B stitched in data order, since its SI and D carry the same net, so the trace must catch it.
 
 Open points
 -----------
