@@ -278,6 +278,42 @@ Hand-off views
    * - SDC
      - Plain constraints of the ``func`` and ``shift`` modes, with the port budgets above (see Timing constraints)
 
+The files, in ``build/handoff/A`` for revision A and ``build/handoff/B`` for revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kmb_top.gds``
+     - GDS of the top level, partitions included
+   * - ``kmb_top.lef``
+     - Abstract of the top level
+   * - ``kmb_top.v``
+     - Netlist of the top level, the partitions as cells ``kmb_join``
+   * - ``kmb_top_slow.lib``, ``kmb_top_typical.lib``, ``kmb_top_fast.lib``
+     - Timing views of the top level, one corner each
+   * - ``kmb_top_slow.spef``, ``kmb_top_typical.spef``, ``kmb_top_fast.spef``
+     - Parasitics of the top level's wires, one corner each
+   * - ``kmb_top_func.sdc``, ``kmb_top_shift.sdc``
+     - Plain constraints of the two modes (section Timing constraints)
+   * - ``kmb_top_func_contents.txt``, ``kmb_top_shift_contents.txt``
+     - Count of each kind of constraint in the plain file, and the reference register of each port budget
+   * - ``sdc_compare.txt``
+     - Worst setup and hold slack of each plain file read back, beside the flow's routed report
+   * - ``kmb_join/kmb_join.gds``, ``kmb_join/kmb_join.lef``, ``kmb_join/kmb_join.v``
+     - GDS, abstract and netlist of the partition
+   * - ``kmb_join/kmb_join_<corner>.lib``, ``kmb_join/kmb_join_<corner>.spef``
+     - Timing views and parasitics of the partition, for the slow, typical and fast corners
+   * - ``kmb_join/kmb_join_func.sdc``, ``kmb_join/kmb_join_shift.sdc``, their ``_contents.txt`` and ``kmb_join/sdc_compare.txt``
+     - Plain constraints of the partition, as for the top
+   * - ``revb_changes.txt``, ``kmb_join/revb_changes.txt`` (B only)
+     - The spare cells that the change took and the nets that it changed, at each level
+   * - ``spare_map_kmb_top.png``, ``spare_map_kmb_join.png`` and their ``.svg`` (B only)
+     - Maps of the spare cells, the used ones marked
+   * - ``xor_kmb_top.txt``, ``xor_kmb_join.txt`` (B only)
+     - Layer-by-layer comparison of revision B's GDS with revision A's
+
 Each Liberty view is written in a session with only its own corner loaded and from constraints without a driving cell, so its arcs hold neither the other corner's delays nor the driver's. The arcs include the block's clock insertion delay. For a flat timing run of the SoC, read both levels' netlists and parasitics instead of the Liberty view. The SRAM model has a typical-only timing view, so every figure through an SRAM is an estimate.
 
 Revision B is a metal-only change of revision A. Its outline, pins, LEF view and port timing budgets are those of revision A, and its register map adds only ``STATUS.overflow``. Its folder also holds the spare-cell maps of both levels (what the change took), the lists of the cells and nets that it changed, and the layer-by-layer comparison of each level's GDS with revision A's.

@@ -293,6 +293,11 @@ Each of the project's own checks has a bad-input test that must see it fail, wit
 
 The reset check runs two copies of each level in one simulation: the 16-cycle functional reset, and a test-mode copy in which each reset is low for one clock edge and the stream ready inputs stay unknown. The first copy alone missed three of the six lost resets, because the long reset flushed them before a port showed them. The shift simulation alone misses a scan enable tied low on a spare flop that revision B stitched in data order, since its SI and D carry the same net, so the trace must catch it.
 
+Timing exceptions inside one clock
+----------------------------------
+
+One exception lies inside one clock: the top's ``set_false_path -setup -to [get_pins u_join*/scan_in*]`` (``constraints/kmb_top_func.sdc``, the functional mode), on the chain links into the partitions, all on ``core_clk``. Sign-off's ``exceptions`` check names it as in need of the project's proof. Its reason is that with ``scan_en`` low no partition register takes its scan input, so a late value at a partition's ``scan_in`` is never captured. The proof is the partition's equivalence with its RTL under ``scan_en`` = 0: the partition's RTL reads ``scan_in`` nowhere (it only joins it into an unused reduction), so in a routed netlist proved equal to that RTL, ``scan_in`` cannot change any compared output while ``scan_en`` is low, and a late value there has no effect that the partition's functional ports can show. Sign-off's ``equiv`` and ``rtl`` checks of the partition make that proof at each whole run, with ``scan_en`` = 0 and ``test_mode`` = 0 and the scan outputs left out (release run, ``runs/release.rst``), and the project's ``make check-equiv-kmb_join`` makes it again with ``scan_en`` held at 0. The proof covers the functional mode alone; in ``shift`` the path is timed for setup, and hold is timed in both modes. The other exceptions lie between the two clocks or start at the reset port, and each has its reason beside it in the constraints.
+
 Open points
 -----------
 
