@@ -346,3 +346,34 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 0 router markers, no DRC marker
      - 12,871
      - revb.rst
+
+Release and check records
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - What it holds
+   * - release.rst
+     - a77a61c
+     - ``make signoff`` on a clean clone with ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the own checks, the targets and the hand-off (64 files), in 3 h 38 min; memory and swap peaked at 70.9 GB
+   * - handoff.rst
+     - 97c4fcf; collected again in the release run
+     - Plain hand-off constraints of each level, mode and revision, read back within 4.6 ps of the routed reports
+   * - revb.rst, section Own limits
+     - 15fd485
+     - Revision B's own limits (partition 1 spare cell, top 21 with 7 flops; nothing added, moved, resized or swapped), 54 bad-input cases
+   * - mutants.rst
+     - a084ecc
+     - The nine survivors of sign-off's draws: five killed, two proved equivalent, 92 and 106 open
+   * - scan-faults.rst
+     - cd29887 and 0e1b201
+     - The scan check against the seven causes of a broken chain planted in revision B's routed top netlist
+   * - check-faults.rst
+     - 77942cd
+     - The reset, equivalence and flow-gate checks seen to fail on bad inputs
+   * - top-size.rst
+     - 6d5005c, on the netlists of 3915f2a
+     - The top's synthesized and routed cells by unit and kind, and the growth since the first synthesis

@@ -106,7 +106,7 @@ The top's functional file with the ``-max`` input delay of ``egress_tready`` rem
 Not done
 --------
 
-- ``make handoff`` was not run as it stands, because make takes the top's GDS and revision B's metal change as out of date by their dates and would build them again. ``build/handoff`` still holds the copied constraints of the earlier collection.
+- At commit 97c4fcf, ``make handoff`` was not run as it stands, because make took the top's GDS and revision B's metal change as out of date by their dates. The release run (``runs/release.rst``, commit a77a61c) then ran it whole on a clean clone, after both revisions' flows: it collected 64 files, and every read-back figure came out as above.
 - The typical corner is not read back, and the comparison covers the worst setup and hold slack of each mode and corner, not every path.
 - The inventory compares objects by name, not by kind, and sorts the ``-through`` lists of an exception, so it would not see a clock turned into a port of the same name or a reordered ``-through``. None of the levels' own files uses ``-through``.
 - No other timer has read the plain files. Sign-off's effective constraints are written in ns and were compared only for their case values.

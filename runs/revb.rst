@@ -134,7 +134,7 @@ Layer-by-layer comparison
      - M2 (222), V1 (152), V2 (328), M3 (224), V3 (183), M4 (95), V4 (50), M5 (36), V5 (28), M6 (22), V6 (20), M7 (8)
      - 27 layers, no difference
 
-The top's comparison includes the four partitions, whose cells hold the partition's change. The same figures came from the GDS written before and after the GDS script's change of commit 2516871. ``make handoff`` collects the reports with both revisions' views; its collection step and the scripts behind it were run one by one (52 files under build/handoff), not yet as one make call.
+The top's comparison includes the four partitions, whose cells hold the partition's change. The same figures came from the GDS written before and after the GDS script's change of commit 2516871. ``make handoff`` collects the reports with both revisions' views; the release run (``runs/release.rst``, commit a77a61c) ran it as one make call on a clean clone, with the same comparison figures, and it collected 64 files, the plain constraints of both modes among them.
 
 Own limits
 ----------

@@ -1,0 +1,161 @@
+Release run
+===========
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit a77a61c, with an empty build folder, on a new machine of 15 cores and 47 GB with a 24 GB swap file, and nothing else running. The one make call built every level of revision A and revision B from its sources to GDS and ran, in this order: the partition's flow and its whole sign-off run, the top's, revision B's partition and top, the project's own checks (``make checks``), the scan check of revision B (``make check-scan-revb``), the targets (``make targets``) and the hand-off (``make handoff``). Each whole run used ``--release``, which allows no open item; ``signoff/pending`` is empty. It started at 15:39 and ended at 19:17 (UTC, 2026-12-23), 3 h 38 min (3:38:02 by ``/usr/bin/time``) in all. The log and build folder are those of the clone (``release_signoff.log``, ``build/signoff/*/report.json``); the excerpts below are copied from them.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS kmb_join: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kmb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kmb_join_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kmb_top_revb: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: failed: none
+
+``lock`` is not applicable in a clone, which has no locked limits beside it to compare; in the working checkout ``signoff lock`` passes (0 of 2 locked files missing or changed). ``frozen`` applies to revision B alone, and ``levels`` to the top alone. No ``[[fault]]`` is listed, so ``faults`` does not run; the project's own bad-input tests stand for it (``runs/scan-faults.rst``, ``runs/check-faults.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Started
+     - Took
+   * - Partition flow, synthesis to GDS, views and routed reports
+     - 15:39
+     - 3 min
+   * - Partition whole run
+     - 15:42
+     - 1,556 s (the mutants end last)
+   * - Top flow, synthesis to GDS, views and routed reports
+     - 16:08
+     - 8 min
+   * - Top whole run
+     - 16:16
+     - 3,894 s (the DRC check ends last)
+   * - Revision B, partition: metal change, GDS, views
+     - 17:21
+     - 1 min
+   * - Revision B, partition whole run
+     - 17:22
+     - 1,587 s
+   * - Revision B, top: metal change, GDS, views
+     - 17:49
+     - 3 min
+   * - Revision B, top whole run
+     - 17:52
+     - 4,596 s
+   * - Own checks, revision B's scan check, targets, hand-off
+     - 19:09
+     - 8 min
+
+Memory was sampled every 20 s (``free -m``). Memory in use and swap in use together peaked at 70.9 GB (48.3 GB of memory and 22.6 GB of swap, at 18:13, in revision B's top run); revision A's top run peaked at 58.5 GB (47.8 and 10.7), and the partition's runs at 26 GB with no swap. The largest single process held 31.9 GB (``/usr/bin/time``, maximum resident set). Each top run therefore needs more than this machine's 47 GB, and the 24 GB swap file is what lets it end; the top's whole run can't be made on this kind of machine without one.
+
+Figures
+-------
+
+Every figure that the four runs record equals the one in ``runs/signoff.csv``, which was written by the earlier ``--record`` runs (partition run 4 on b5601fb, top run 4 on 3915f2a, revision B's runs 3 on 96a66ff and 2954ac2), so no ``--record`` run was needed. The rebuilt layouts are the ones that those runs judged, as far as the figures can tell: the committed records hold no checksum of the DEFs, so the checksums are given below for later runs to compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kmb_join``
+     - ``kmb_top``
+     - ``kmb_join_revb``
+     - ``kmb_top_revb``
+   * - Setup slack at SS (ps)
+     - +14.57
+     - +3.85
+     - +14.57
+     - +3.85
+   * - Hold slack (ps, worst corner)
+     - +5.62
+     - +8.37
+     - +5.62
+     - +8.37
+   * - Die area (um2), goal
+     - 26,320.5, at most 26,321
+     - 208,903.6, at most 208,904
+     - 26,320.5, at most 26,321
+     - 208,903.6, at most 208,904
+   * - Cell area (um2)
+     - 10,459
+     - 12,871
+     - 10,459
+     - 12,871
+   * - Synthesized cells
+     - 53,162
+     - 60,584
+     - 53,051
+     - 60,724
+   * - Power at TT (mW)
+     - 84.65
+     - 416.07
+     - 84.26
+     - 414.54
+   * - Static IR drop, VDD / VSS
+     - 0.24% / 0.24%
+     - 0.51% / 0.39%
+     - 0.24% / 0.24%
+     - 0.51% / 0.39%
+   * - Lines and branches covered
+     - 400 of 400, 125 of 125
+     - 1,098 of 1,098, 384 of 384
+     - 400 of 400, 125 of 125
+     - 1,098 of 1,098, 384 of 384
+   * - Mutants caught, main draw / control draw
+     - 29 of 30 (1 more proved) / 16 of 20
+     - 29 of 30 (2 more proved) / 18 of 20 (1 set aside)
+     - 28 of 30 (1 more proved) / 16 of 20
+     - 29 of 30 (2 more proved) / 18 of 20 (1 set aside)
+   * - Chunk cycles at ten neighbours (at most 4,096)
+     - 3,842
+     - 3,842
+     - 3,842
+     - 3,842
+   * - DRC windows drawn
+     - 56 of 280
+     - 429 of 2,145
+     - 56 of 280
+     - 429 of 2,145
+
+The top's clock check: port registers of ``core_clk`` within 33.6 ps of the mean at SS (45.45 allowed), clock pin slew 45.8 ps at TT (60 allowed). The partition's: within 23.6 ps, 34.2 ps.
+
+The survivors of the mutant draws are those of the earlier runs (partition 30, 90, 92, 94, 100; top 5, 97, 106; revision B's partition adds 3), which ``make test-mutants`` settles but for 92 and 106 (``runs/mutants.rst``).
+
+Checksums (SHA-256, first 16 digits) of what the runs judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``build/kmb_join/final.def``, ``final.gds``, ``synth.v``
+     - de46574a7f259529, 806ddc037c919710, f401f2178830f2a8
+   * - ``build/kmb_top/final.def``, ``final.gds``, ``synth.v``
+     - f432dba588476d83, a5dd7b6173dd6bd5, 97e9398b1bd206ac
+   * - ``build/kmb_join_revb/final.def``, ``final.gds``, ``synth.v``
+     - b59dd226e352de28, 2c7ea6f757d94d84, cc9e469c62e4e817
+   * - ``build/kmb_top_revb/final.def``, ``final.gds``, ``synth.v``
+     - fd07b9db64cf75b3, 848c320ce603901d, 91de86bc33748fcf
+
+A GDS holds the date it was written, so its checksum changes with every build; the DEFs and netlists don't.
+
+Own checks, targets and hand-off
+--------------------------------
+
+All passed, in the same make call after the four whole runs:
+
+- ``make checks``: scan trace (10 of 10 causes absent) and shift (16 of 16 chains) at both levels; four-state reset (partition 2 of 2, top 6 of 6, on the RTL and the synthesized netlists); floorplan and scan targets (partition utilization at start 57.92%, SLVT 6.38%, spares 2.31% and 19.9 um; top outline 2.0000 times as tall as wide, widest channel 8.004 um, SLVT 6.41%, spares 2.43% and 38.9 um); equivalence of each routed netlist with its RTL (``kmb_join`` in 19 s, ``kmb_top`` in 15 s).
+- ``make check-scan-revb``: 16 of 16 chains shift at both levels of revision B.
+- ``make targets``: flat timing across the hierarchy, setup +2.9 ps at SS and hold +6.7 ps at FF in ``func``; the port registers of the top's ``core_clk`` within 31.4 ps of the mean at SS and 14.2 ps at FF, the partition's within 22.3 and 12.6 ps (45.5 allowed); the IR-drop split, top 0.42% / 0.46%, partition 0.55% / 0.38%, summed 0.97% / 0.84% (VDD / VSS; 1% a level and 2% in all allowed).
+- ``make handoff``: 64 files in ``build/handoff`` (the list in doc/integration.rst, section Hand-off views); each of the eight plain constraints files read back within 5 ps of the routed reports (``kmb_top`` A and B within 0.81 ps, ``kmb_join`` A and B within 4.60 ps, the same figures as ``runs/handoff.rst``); the layer-by-layer comparison finds changes on metal and via layers only (top M2 to M7 and V1 to V6, partition M2 to M5 and V1 to V4).
+
+The bad-input tests, the mutant tests, ``make check-revb-limits`` and ``make size-breakdown`` are not part of ``make signoff``; CI runs them.
+
+How the clean clone went
+------------------------
+
+An earlier ``make signoff`` on a clean clone of commit 5bd04b8, on the machine before this one, passed revision A at both levels, the own checks, the targets and the hand-off, but both revision B runs stopped at once: sign-off's configuration of revision B names the patched RTL, which nothing had built in a clean clone. Commit 5163672 makes each revision B run depend on ``make revb-rtl``. That machine was then replaced, so this run started again from nothing.
