@@ -68,8 +68,8 @@ empty :=
 space := $(empty) $(empty)
 define settings_stamp
 	@mkdir -p $(@D)
-	@echo '$(1)' | tr ' ' '\n' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$$(mktemp $@.XXXXXX) && echo '$(1)' | tr ' ' '\n' > $$tmp && \
+	  if cmp -s $$tmp $@; then rm -f $$tmp; else chmod 644 $$tmp && mv -f $$tmp $@; fi
 endef
 
 # Levels
