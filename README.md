@@ -4,9 +4,9 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-Revision A is signed off at both levels: the partition passed its whole sign-off run (**SIGNOFF PASS**, run 4, commit b5601fb), and the top, routed to GDS on the partition's views, passed its fourth whole run (**SIGNOFF PASS**, 29 checks, commit 3915f2a, `runs/top-signoff.rst`). Revision B, the metal-only respin, is built as a script on revision A's routed database at each level. Its partition passed its whole sign-off run (**SIGNOFF PASS**, 28 checks with the frozen check, run 3, commit 96a66ff), and its top passed its third whole run (**SIGNOFF PASS**, 30 checks, commit 2954ac2, `runs/revb.rst`). Both revisions are signed off at both levels. See [Status](#status).
+**Release 1.0.** Both revisions are signed off at both levels. One `make signoff` on a clean clone of commit a77a61c, with an empty build folder and nothing else running, built every level of revision A and revision B from its sources to GDS and passed each level's whole sign-off run with `--release` (**SIGNOFF PASS** for the partition and the top of both revisions), then the project's own checks, the targets and the hand-off (`runs/release.rst`). Later commits change documents, records, `.ci/run` and the make rule that stamps each level's layout settings (now written through a temporary file of its own, so that make calls side by side don't race on it); none of them changes the design, constraints, flow scripts or checks of a77a61c. What stays open is listed under [Status](#status).
 
-The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here.
+The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
 ## Targets and results
 
@@ -14,53 +14,61 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | bench in sign-off, partition run 4 (b5601fb) and top run 4 (3915f2a) |
-| Core clock, partition, setup at SS with 5% OCV | WNS >= 0 at 909 ps | +14.6 ps | partition sign-off run 4, b5601fb (`runs/join-signoff.rst`) |
+| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) at both levels and revisions | bench in each whole run, release run, a77a61c (`runs/release.rst`) |
+| Core clock, partition, setup at SS with 5% OCV | WNS >= 0 at 909 ps | +14.6 ps | partition whole run, release run, a77a61c (`runs/release.rst`) |
 | Core clock, partition, hold at FF | WNS >= 0 | +5.6 ps | as above |
 | Partition clock edges and port registers | sign-off's clock check | passed: port registers within 23.6 ps of the mean (45.45 allowed), clock pin slew 34.2 ps at TT (60 allowed) | as above |
-| Core clock, top, setup at SS | WNS >= 0 at 909 ps | +3.8 ps in sign-off; flow's routed report +2.6 ps; flat timing across the hierarchy +2.9 ps | top sign-off run 4 and top flow, 3915f2a (`runs/top-signoff.rst`, `runs/top-closure.rst`) |
+| Core clock, top, setup at SS | WNS >= 0 at 909 ps | +3.8 ps in sign-off; flow's routed report +2.6 ps; flat timing across the hierarchy +2.9 ps | top whole run, flow and `make targets`, release run, a77a61c (`runs/release.rst`); closure in `runs/top-closure.rst` |
 | Core clock, top, hold at SS and FF | WNS >= 0 | +8.4 ps (FF) and +23.5 ps (SS) in sign-off; flow +21.9 ps SS, +6.0 ps FF; flat +6.7 ps FF | as above |
-| Top clock edges and port registers | sign-off's clock check | passed: port registers within 33.6 ps of the mean at SS (45.45 allowed), clock pin slew 45.8 ps at TT (60 allowed) | top sign-off runs 3 and 4 |
-| Top router markers | none | 0 | top flow and sign-off `routing`, 3915f2a |
-| Top DRC | no class beyond a stock block's | none, on the 429 windows that the deck draws of 2,145 | top sign-off run 4, 3915f2a |
+| Top clock edges and port registers | sign-off's clock check | passed: port registers within 33.6 ps of the mean at SS (45.45 allowed), clock pin slew 45.8 ps at TT (60 allowed) | top whole run, release run, a77a61c (`runs/release.rst`) |
+| Top router markers | none | 0 | top flow and sign-off `routing`, release run, a77a61c (`runs/release.rst`) |
+| Top DRC | no class beyond a stock block's | none, on the 429 windows that the deck draws of 2,145 | top whole run, release run, a77a61c (`runs/release.rst`) |
 | `egress_tready` to the output registers | 291 ps after the 591 ps budget | met (part of the setup figures above) | as above |
-| Partition starting utilization | 58% | 57.9% | partition flow |
-| Outline | 2:1, twice as tall as wide | 323.19 x 646.38 um | top flow |
-| Channels between partitions | at most 10 um | 8.004 um | top flow |
-| Pin sides, layers | ingest and AHB-Lite west, egress east; partition M1-M6, top M1-M7 | as specified | floorplan check, both levels |
-| SLVT share | at most 25% of instances | partition 6.4%, top 6.4% of routed instances | floorplan check, b5601fb and 3915f2a |
-| Static IR drop | 1% per rail at each level, 2% in all | sign-off: partition 0.24% / 0.24% (run 4), top 0.51% (VDD) / 0.39% (VSS) at the partitions' centre (run 4); own split check on the flow's analysis: top 0.42% / 0.46%, partition 0.55% / 0.38%, summed 0.97% / 0.84% | sign-off and `make targets`, b5601fb and 3915f2a |
-| Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.43%, 38.9 um routed | floorplan check on the routed levels, b5601fb and 3915f2a |
-| Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion (run 4); top 100% / 100% with the same exclusion (run 4) | sign-off |
-| Mutants | sign-off's bars | partition 29 of 30 (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside) | sign-off |
-| Revision B, partition | metal only, signed off with the same limits | **SIGNOFF PASS**, 28 checks; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins | partition revision B runs 2 (3574376) and 3 (96a66ff, on the GDS as it stands) (`runs/revb.rst`) |
-| Revision B, top | metal only, signed off with the same limits | **SIGNOFF PASS**, 30 checks; setup +3.8 ps, hold +8.4 ps, drop 0.51% / 0.39%, no change of placement, clock tree, base layers or pins, 44 nets routed again | top revision B run 3, 2954ac2 (`runs/revb.rst`) |
-| Revision B, spare cells taken | at most 30 gates a change, from cells already placed | partition 1 (a tie-high cell); top 21 (7 flops, 14 gates), in two clusters on ungated leaves | `revb_changes.txt` of each level, maps in `runs/revb_spare_map_*.png` |
-| Revision A against B, layer by layer | changes on metal and via layers only | partition M2 to M5 and V1 to V4; top M2 to M7 and V1 to V6; no other layer differs | `flow/common/xor.py` (`runs/revb.rst`) |
-| Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | sign-off run 4 |
-| Top size (estimate) | about 35,000 instances | 60,584 synthesized standard cells | top synthesis, 3915f2a |
+| Partition starting utilization | 58% | 57.92% | floorplan check, release run, a77a61c (`runs/release.rst`) |
+| Outline | 2:1, twice as tall as wide; die area at most 208,904 um2 at the top and 26,321 um2 in the partition (goals of the locked limits) | top 323.19 x 646.38 um (208,903.6 um2), partition 195.75 x 134.46 um (26,320.5 um2) | sign-off `goals` and floorplan check, release run, a77a61c (`runs/release.rst`) |
+| Channels between partitions | at most 10 um | 8.004 um | floorplan check, release run, a77a61c (`runs/release.rst`) |
+| Pin sides, layers | ingest and AHB-Lite west, egress east; partition M1-M6, top M1-M7 | as specified (0 of 705 and 0 of 563 pins misplaced) | floorplan check, both levels, release run, a77a61c (`runs/release.rst`) |
+| SLVT share | at most 25% of instances | partition 6.38%, top 6.41% of routed instances | floorplan check, release run, a77a61c (`runs/release.rst`) |
+| Static IR drop | 1% per rail at each level, 2% in all | sign-off: partition 0.24% / 0.24%, top 0.51% (VDD) / 0.39% (VSS) at the partitions' centre; own split check on the flow's analysis: top 0.42% / 0.46%, partition 0.55% / 0.38%, summed 0.97% / 0.84% | whole runs and `make targets`, release run, a77a61c (`runs/release.rst`) |
+| Spare cells | 2 to 3% of cell area, none farther than 50 um | partition 2.31%, 19.9 um routed; top 2.43%, 38.9 um routed | floorplan check on the routed levels, release run, a77a61c (`runs/release.rst`) |
+| Coverage | 90% lines and branches | partition 100% / 100% with one written exclusion; top 100% / 100% with the same exclusion; the same in revision B | whole runs, release run, a77a61c (`runs/release.rst`) |
+| Mutants | sign-off's bars | partition 29 of 30 with 1 more proved (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside); revision B's partition 28 of 30 with 1 more proved; of the 9 survivors of all draws, 5 killed by unit benches and 2 proved equivalent, 2 open (92, 106) | whole runs, release run, a77a61c (`runs/release.rst`); `make test-mutants`, a084ecc (`runs/mutants.rst`) |
+| Revision B, partition | metal only, signed off with the same limits | **SIGNOFF PASS**, 29 checks with `--release`; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins | revision B partition whole run, release run, a77a61c (`runs/release.rst`) (`runs/revb.rst` for the change) |
+| Revision B, top | metal only, signed off with the same limits | **SIGNOFF PASS**, 30 checks with `--release`; setup +3.8 ps, hold +8.4 ps, drop 0.51% / 0.39%, no change of placement, clock tree, base layers or pins, 44 nets routed again | revision B top whole run, release run, a77a61c (`runs/release.rst`) (`runs/revb.rst` for the change) |
+| Revision B, own limits | at most 30 gates a change, from spare cells placed in revision A; no cell added, moved, resized or swapped; spare flops on existing clock leaves and in existing scan chains | partition 1 spare cell (a tie-high); top 21 (7 flops, 14 gates) in two clusters; no cell added, removed, moved, resized or swapped at either level; 7 of 7 flops on ungated leaves of revision A's tree with the same driver, traced from `scan_in` to `scan_out` in chains 0 and 15 | `make check-revb-limits`, 15fd485 (`runs/revb.rst`, section Own limits); CI |
+| Revision A against B, layer by layer | changes on metal and via layers only | partition M2 to M5 and V1 to V4; top M2 to M7 and V1 to V6; no other layer differs | `flow/common/xor.py` in `make handoff`, release run, a77a61c (`runs/release.rst`) |
+| Partition size (estimate) | about 55,000 instances | 53,162 synthesized cells at `JOIN_LANES` = 12 | partition whole run, release run, a77a61c (`runs/release.rst`) |
+| Top size (estimate) | about 35,000 instances, corrected to about 60,600 | 60,584 synthesized standard cells (17,247 flops, 15,302 inverters on flop outputs); 88,805 routed with buffers and spares; 78 flops that hold a constant and 360 duplicated tag flops found (Open) | top whole run, release run, a77a61c (`runs/release.rst`); `make size-breakdown` on 3915f2a's netlists (`runs/top-size.rst`) |
+| Hand-off | both revisions' GDS, LEF, Liberty, netlist, parasitics and plain constraints of both levels, spare-cell maps, comparison | 64 files in `build/handoff` (listed in `doc/integration.rst`, section Hand-off views) | `make handoff`, release run, a77a61c (`runs/release.rst`) |
+| Hand-off constraints | plain SDC that an integrator's timer reads | each level, mode and revision written by the timer with sign-off's mode resolved; read back on the hand-off netlist and parasitics, worst slack within 4.6 ps of the routed reports (5 ps allowed) | `make handoff`, release run, a77a61c (`runs/release.rst`) (`runs/handoff.rst`) |
 
 ## Status
 
-The RTL is frozen from commit 08ece9a, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section).
+The RTL is frozen as it stands at commit 0c7629d, this repository's first commit, whose `rtl/` equals the RTL frozen at commit 08ece9a of the earlier history, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section). The outline is a goal of the locked limits (die area at most 208,904 um2 at the top and 26,321 um2 in the partition), and sign-off's `goals` check passes it at each level.
 
-Closed: the specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`), synthesis of both levels, both levels through detailed routing to GDS with no router marker, the partition's per-corner views written one corner a session, constraints for both modes at both levels, scan chains checked by shift simulation, the project's own floorplan, reset, scan, equivalence and target checks, the partition's whole sign-off run (SIGNOFF PASS, `runs/join-signoff.rst`) and the top's (SIGNOFF PASS, run 4, `runs/top-signoff.rst`).
+Closed:
 
-The top's fourth whole run (commit 3915f2a, 70 minutes on 6 cores) closed the three checks that its second run had failed: `drc` (a GDS merge that let the partition's via cells overwrite the top's of the same name), `exceptions` (three dead false paths from `core_rst_n`) and `ir` (the M7 straps placed beside the partitions' centre line, where sign-off applies each partition's power). The layout behind it also takes four spare clusters into the strips above and below the partition stack, which brought spare reach within 50 um, and moves one port register's clock pin onto a leaf nearer the mean arrival; the stages and their figures are in `runs/top-closure.rst`. The project's own checks (`make checks targets`) pass on this layout at both levels, flat timing across the hierarchy included (setup +2.9 ps at SS, hold +6.7 ps at FF).
+- The specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`).
+- Synthesis, layout to GDS with no router marker, views written one corner a session, and constraints for both modes, at both levels and in both revisions.
+- Each level's whole sign-off run with `--release`, in one `make signoff` from a clean clone (`runs/release.rst`): partition and top of revision A, partition and top of revision B, all **SIGNOFF PASS**, with figures equal to those of the committed record `runs/signoff.csv`.
+- The project's own checks: floorplan and scan targets, scan trace and shift, four-state reset, equivalence, flat timing and the other targets that sign-off leaves to the project, and revision B's own limits (`make check-revb-limits`). Each of them, and the flow gate that CI applies after each level's flow, has been seen to fail on bad inputs, with the cause named: the seven causes of a broken chain that the scan reference ("Testing Lab Assignment II", Lab 2 answers) names, planted in revision B's routed top netlist (`runs/scan-faults.rst`); a control flop without its reset, a netlist with one gate changed, and routed reports with negative slack, a router marker or an unconstrained endpoint (`runs/check-faults.rst`); 54 breaches of revision B's limits (`runs/revb.rst`, section Own limits).
+- The hand-off (`make handoff`): both revisions' GDS, abstract, Liberty of three corners, netlist, parasitics and plain constraints of each mode for the top and the partition, with the spare-cell maps and the layer-by-layer comparison. The plain constraints are written by the timer with sign-off's mode resolved, and each is read back on the hand-off netlist and parasitics within 5 ps of the flow's routed report (`runs/handoff.rst`; `doc/integration.rst` lists every file).
+- The survivors of sign-off's mutant draws: of nine, five are killed by unit benches and two proved equivalent on their unit (`make test-mutants`, `runs/mutants.rst`).
+- The top's size, broken down by unit and kind of cell (`make size-breakdown`, `runs/top-size.rst`); the plan's size is corrected to about 60,600 cells.
 
-Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the output registers) and hold +8.4 ps at FF in sign-off. The top's layout moves a good deal with small changes upstream of routing (one trial of the power grid, not kept, ended its routed repair at -52.8 ps), which is why the last three fixes are stages on the routed design.
+Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the output registers) and hold +8.4 ps at FF in sign-off. The top's layout moves a good deal with small changes upstream of routing (one trial of the power grid, not kept, ended its routed repair at -52.8 ps), which is why the last fixes are stages on the routed design (`runs/top-closure.rst`).
 
-`.ci/run` on a clean clone of commit 1250767, with an empty HOME, passed all 16 steps in about 52 minutes; both levels' routed DEFs came out identical to the ones that the sign-off runs judged. On a clean clone of commit f59283a, with revision B's steps, it passed 21 of 22 steps, revision B's flows, gates, bench and scan shift among them; the mutant step stopped when this machine's disk filled during the run, and was not repeated. `make signoff` on a clean clone of commit b38cf2f, before revision B, rebuilt both levels, passed the partition's whole run and every own check and target, and came out with DEFs and netlists identical to those of the passing runs; its top run was stopped by memory, because another sign-off ran beside it (`runs/top-signoff.rst`).
+Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, the GDS comparison finds changes on metal and via layers alone, and `make check-revb-limits` finds no cell added, moved, resized or swapped and every used spare flop on an ungated leaf of revision A's tree and in its scan chain. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B).
 
-Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, and the GDS comparison finds changes on metal and via layers alone. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B). `make handoff` collects both revisions' GDS, abstracts, Liberty for three corners, netlists, parasitics and constraints of both levels, with the spare-cell maps and the GDS comparison.
+CI: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` is empty, and no locked limit was found to misstate the requirements):
 
-- `make signoff` has not been run whole with revision B in it, and `make handoff` only as its scripts one by one (`runs/revb.rst`).
-- In sign-off's own draws, one mutant of the main draw survives at each level (5 at the top, in run 4; 30 in the partition, in its run 4), with two of the top's control draw (97 and 106, and one set aside) and three of the partition's (90, 92, 100); each is argued to be equivalent in `doc/verification.rst`, none is proved, since sign-off's proof ran out of memory at the top and out of time at the partition level.
-- The DRC deck judges a sample of 429 of the top's 2,145 windows (its default draw); the others are not judged.
-- Revision B's partition leaves one more mutant alive, 3 (the enable input stuck at 1, which is the tie-high cell's constant in revision B); it is argued, not proved.
-- The top's whole sign-off runs need more memory than this 47 GB machine has when anything else runs beside them; revision B's top run used a 24 GB swap file.
+- Mutants 92 (partition, control draw) and 106 (top, control draw) survive. Their proofs found that a core reset copies a stale register into the output through the clock gates that the reset opens, so both change data while valid is low, which the interface leaves free, so a test at the ports may not judge it, and no proof settles them (`runs/mutants.rst`). Mutant 106 is proved to change no valid beat; the same proof of 92 was undecided.
+- The top holds 78 flops that keep a constant and 360 tag flops that duplicate others in the run FIFOs (`runs/top-size.rst`). They serve no function. The RTL is frozen and revision B is a metal-only change, so they were not removed; removing them means a new RTL, synthesis and closure of the top.
+- The DRC deck judges a sample of the windows (the top's 429 of 2,145, the partition's 56 of 280, its default draw); the others are not judged.
+- The top's whole sign-off run needs more memory than this 47 GB machine has: in the release run, memory and swap in use together reached 70.9 GB in revision B's top run and 58.5 GB in revision A's, with a 24 GB swap file (`runs/release.rst`). `make signoff` needs such a swap file, and nothing else running beside it.
+- The typical corner of the plain hand-off constraints is not read back, and no timer other than this project's has read them (`runs/handoff.rst`, section Not done).
 
 ## Using it
 
@@ -78,9 +86,16 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 | `make kmb_join_revb`, `make kmb_top_revb` | Revision B: the metal change on each level's routed database, then its GDS, views and routed timing |
 | `make check-scan-revb`, `make test-xor` | Scan shift through revision B's chains; bad-input tests of the GDS comparison |
 | `make handoff` | Both revisions' hand-off views under `build/handoff`, with the spare-cell maps and the layer-by-layer comparison of A against B |
-| `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, for revision A and then revision B, the project's own checks and the hand-off; outside CI |
+| `make test-flow-gate` | Bad-input tests of the flow gate (`scripts/flow_gate.py`) that CI applies after each level's flow |
+| `make test-checks` | Bad-input tests of the reset and equivalence checks (`make test-check-reset`, `make test-check-equiv`) |
+| `make test-scan-faults` | The seven causes of a broken chain planted in revision B's routed top netlist, each of which the scan check must fail and name (after `make check-scan-revb`) |
+| `make check-revb-limits`, `make test-revb-limits` | Revision B's own limits from each level's change list and routed databases (gates a change, no cell added, moved, resized or swapped, spare flops on existing leaves and chains), and their bad-input tests |
+| `make handoff-sdc`, `make test-handoff` | The plain hand-off constraints of each level, mode and revision, read back and compared with the routed reports, and their bad-input tests |
+| `make test-mutants` | The survivors of sign-off's mutant draws, each applied to a copy of the RTL and settled by a unit bench or a proof |
+| `make size-breakdown`, `make size-growth`, `make test-size` | The top's synthesized and routed cells by unit and kind; the count at each RTL change; bad-input tests |
+| `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, for revision A and then revision B, the project's own checks and the hand-off; outside CI. It took 3 h 38 min on 15 cores, and needs 24 GB of swap beside 47 GB of memory |
 
-`.ci/run` runs these in turn (all but `make signoff`) and holds each miss to `signoff/pending`. Build outputs go to `build/`. Each source file takes back the date of its last change of content at every make, so a new checkout redoes only the stages whose inputs changed. Each level also records its layout settings (the `TOP_*` and `JOIN_*` variables), so that a changed one redoes that level.
+`.ci/run` runs all of these but `make signoff` and `make size-growth`, in lanes side by side (the flows of each level in turn, the checks of each level once its flow is done, the bench, coverage, mutants and bad-input tests beside them), and holds each miss to `signoff/pending`; each step writes a log in `build/ci`, and the run ends with each step's time. Build outputs go to `build/`. Each source file takes back the date of its last change of content at every make, so a new checkout redoes only the stages whose inputs changed. Each level also records its layout settings (the `TOP_*` and `JOIN_*` variables), so that a changed one redoes that level.
 
 ## Where things are
 
@@ -88,7 +103,7 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 |---|---|
 | `doc/` | The plan (`plan.rst`), the interface (`interface.rst`), integration notes, verification, the design review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/`, `tests/` | Reference model, top-level testbench, unit benches, bad-input tests of the target checks |
+| `model/`, `tb/`, `tests/` | Reference model, top-level testbench, unit benches, bad-input tests of the project's checks; their own inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts by level and stage |
 | `checks/`, `scripts/` | The project's own checks |
