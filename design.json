@@ -79,7 +79,8 @@
       "+test=slab",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=halt_core_reset,empty_stall,chunk_count"
     ]
   },
   "spec": "doc/interface.rst",

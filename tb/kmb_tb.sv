@@ -44,6 +44,7 @@ package kmb_tb_pkg;
     int gap_percent;
     bit random_lanes;
     bit empty_last_beat;
+    bit plain_keep;
     int number;
 
     function new(string name, string group);
@@ -54,6 +55,7 @@ package kmb_tb_pkg;
       this.gap_percent = 0;
       this.random_lanes = 1'b0;
       this.empty_last_beat = 1'b0;
+      this.plain_keep = 1'b0;
       this.number = 0;
     endfunction
   endclass
@@ -369,6 +371,7 @@ module kmb_tb;
   int chunks_since_fabric_reset = 0;
   int tlast_cycles[$];
   string tlast_groups[$];
+  int last_tlast_edge = 0;
   int pairs_seen = 0;
   logic [288:0] held_beat = '0;
   bit holding = 1'b0;
@@ -419,6 +422,7 @@ module kmb_tb;
     for (int k = 0; k < 4; k++) begin
       data[32 * k +: 32] = (k < count) ? sending.lanes[sending_sent + k] : draw();
       keep[4 * k +: 4] = {draw_below(8) == 0 ? 3'b111 : 3'($unsigned(draw_below(8))), k < count};
+      if (sending.plain_keep) keep[4 * k +: 4] = {3'b000, k < count};
     end
     beat_lanes = count;
     ingest_tdata <= data;
@@ -485,6 +489,9 @@ module kmb_tb;
     if (last) begin
       int differences;
       head = expected_queue.pop_front();
+      if (head.pairs.size() == 0 && keep != '0)
+        fail($sformatf("chunk %0d %s has no pairs but its tlast beat has tkeep %08h and slot 0 %08h", head.number,
+                       head.name, keep, data[31:0]));
       kmb_map::sort_words(received);
       differences = kmb_map::compare_pairs(head.pairs, received, $sformatf("chunk %0d %s", head.number, head.name), report_limit);
       if (differences != 0) fail($sformatf("chunk %0d %s: %0d pair differences", head.number, head.name, differences));
@@ -497,6 +504,7 @@ module kmb_tb;
                tlast_cycles.size() > 0 ? $sformatf(", %0d cycles after the previous", core_cycle - tlast_cycles[$]) : "");
       tlast_cycles.push_back(core_cycle);
       tlast_groups.push_back(head.group);
+      last_tlast_edge = fabric_edges_before($realtime - core_period * 0.2);
       received = {};
       received_beats = 0;
     end
@@ -812,6 +820,105 @@ module kmb_tb;
   task automatic wait_idle();
     wait (ingest_queue.size() == 0 && !sending_active && expected_queue.size() == 0);
     core_step(100);
+  endtask
+
+  // Wait for every queued chunk to leave, or fail on a hang
+  // A hang is a stretch with no ingest or egress beat. The core is then reset and the
+  // source emptied, so that the run goes on to its next case.
+  task automatic drain(string what, int quiet_limit = 1000);
+    int outstanding;
+    while (ingest_queue.size() > 0 || sending_active || expected_queue.size() > 0) begin
+      if (core_cycle - last_progress_cycle > quiet_limit) begin
+        outstanding = expected_queue.size() + ingest_queue.size() + (sending_active && !sending_started);
+        fail($sformatf("%s: hang, no beat for %0d core cycles with %0d chunks outstanding (%0d in the core, %0d at the source)",
+                       what, quiet_limit, outstanding, expected_queue.size(), outstanding - expected_queue.size()));
+        recover_core();
+        return;
+      end
+      core_step();
+    end
+  endtask
+
+  // Reset the core and drop whatever the source still holds
+  task automatic recover_core();
+    ingest_queue = {};
+    core_step();
+    core_reset_length = 8;
+    core_reset_request = 1'b1;
+    while (core_reset_request || !core_rst_n) core_step();
+    while (core_cycle < reset_rise_cycle + reset_exit + 2) core_step();
+    if (sending_active && !sending_started) sending_active = 1'b0;
+    ingest_tvalid <= 1'b0;
+    last_progress_cycle = core_cycle;
+    $display("core reset to recover at core cycle %0d", core_cycle);
+  endtask
+
+  // Wait until ingest has taken no beat for a number of core cycles
+  task automatic wait_ingest_quiet(int cycles);
+    int beats;
+    int since;
+    beats = ingest_beats;
+    since = core_cycle;
+    while (core_cycle - since < cycles) begin
+      core_step();
+      if (ingest_beats != beats) begin
+        beats = ingest_beats;
+        since = core_cycle;
+      end
+    end
+  endtask
+
+  task automatic fabric_step_to(int target);
+    while (fabric_cycle < target) fabric_step();
+  endtask
+
+  // Queue chunks behind a stalled egress, then release it
+  // Hold the stall past the last ingest beat, or past the moment the source was held off.
+  task automatic stall_and_release(tb_chunk chunks[$], string what, int percent = 100, int hold = 500);
+    int started;
+    ready_mode = 3;
+    started = chunks_started;
+    foreach (chunks[k]) send(chunks[k]);
+    wait_ingest_quiet(hold);
+    $display("%s: %0d of %0d chunks taken with egress_tready low, %0d held at the source", what,
+             chunks_started - started, chunks.size(), chunks.size() - (chunks_started - started));
+    ready_mode = (percent >= 100) ? 0 : 1;
+    ready_percent = percent;
+    drain(what);
+    ready_mode = 0;
+  endtask
+
+  // Chunk of no voxels, one voxel, or two neighbours along a direction that turns with the number,
+  // sent with the ignored tkeep bits low
+  function automatic tb_chunk small_chunk(string name, int voxels, int number);
+    tb_chunk chunk;
+    int unsigned lanes[$];
+    int steps[4][3] = '{'{0, 0, 1}, '{0, 1, 0}, '{1, 0, 0}, '{1, 1, -1}};
+    int x;
+    int y;
+    int z;
+    int turn;
+    x = 10 + 4 * (number % 25);
+    y = 10 + 4 * ((number / 25) % 25);
+    z = 10 + (number % 40);
+    turn = number % 4;
+    lanes = {};
+    if (voxels > 0) lanes.push_back(with_noise(lane_word(x, y, z)));
+    if (voxels > 1) lanes.push_back(with_noise(lane_word(x + steps[turn][0], y + steps[turn][1], z + steps[turn][2])));
+    chunk = chunk_of(name, "small", lanes);
+    chunk.plain_keep = 1'b1;
+    return chunk;
+  endfunction
+
+  // Read CHUNKS, or STATUS, and compare it with an expected value
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %0d (%08h) %s, expected %0d (%08h)", address == CHUNKS_ADDR ? "CHUNKS" : "STATUS",
+                     value, value, what, expected, expected));
+    else
+      $display("%s reads %0d %s", address == CHUNKS_ADDR ? "CHUNKS" : "STATUS", value, what);
   endtask
 
   // Sparse chunk past the voxel limit, with few pairs
@@ -1457,6 +1564,329 @@ module kmb_tb;
     expect_read(STATUS_ADDR, 32'h4, 32'hffff_ffff, "at the end");
   endtask
 
+  // Core resets while CTRL.halt is set
+  // Offer the chunk before the reset, during it, or in the first cycle after the core leaves it,
+  // and move each reset by one more core cycle against the fabric clock.
+  task automatic test_halt_core_reset();
+    int lengths[5] = '{6, 1, 3, 17, 40};
+    ready_mode = 0;
+    watchdog_cycles = core_cycle + 30000;
+    for (int round = 0; round < 5; round++) begin
+      tb_chunk chunk;
+      int beats;
+      int started;
+      int first_high;
+      int watch_end;
+      string offered;
+      logic [31:0] value;
+
+      // Halt with the port idle
+      ahb_write(CTRL_ADDR, 32'h1);
+      core_step(20);
+      if (ingest_tready !== 1'b0) fail($sformatf("ingest_tready is %b 20 core cycles after CTRL.halt was set", ingest_tready));
+      expect_read(STATUS_ADDR, 32'h2, 32'h3, "with CTRL.halt set and the port idle");
+      chunk = chunk_of($sformatf("halted_%0d", round), "halt", {with_noise(lane_word(7, 7, 7)), with_noise(lane_word(7, 7, 8))});
+      beats = ingest_beats;
+      started = chunks_started;
+      core_step(round);
+
+      // Offer the chunk and reset the core
+      if (round < 3) begin
+        send(chunk);
+        core_step(8);
+      end
+      core_reset_length = lengths[round];
+      core_reset_request = 1'b1;
+      while (core_reset_request) core_step();
+      if (round == 3) begin
+        core_step(4);
+        send(chunk);
+      end
+      while (!core_rst_n) core_step();
+      if (round == 4) begin
+        while (core_cycle < reset_rise_cycle + reset_exit - 1) core_step();
+        send(chunk);
+      end
+      offered = "before it";
+      if (round == 3) offered = "during it";
+      if (round == 4) offered = "as the core leaves it";
+      $display("halt round %0d: core reset of %0d cycles, chunk offered %s", round, lengths[round], offered);
+
+      // Watch ingest_tready after the release
+      first_high = -1;
+      watch_end = reset_rise_cycle + 400;
+      while (core_cycle < watch_end) begin
+        @(negedge core_clk);
+        if (ingest_tready !== 1'b0 && first_high < 0) begin
+          first_high = core_cycle - reset_rise_cycle;
+          fail($sformatf("ingest_tready is %b %0d core edges after core_rst_n rose, with CTRL.halt set (reset of %0d cycles)",
+                         ingest_tready, first_high, lengths[round]));
+        end
+      end
+      core_step();
+      if (ingest_beats != beats)
+        fail($sformatf("the halted chunk was taken after a core reset of %0d cycles (%0d beats, %0d chunks started)",
+                       lengths[round], ingest_beats - beats, chunks_started - started));
+      else
+        $display("halt round %0d: ingest_tready low for 400 core cycles after the reset", round);
+      ahb_read(CTRL_ADDR, value);
+      if (value !== 32'h1) fail($sformatf("CTRL reads %08h after a core reset, expected 00000001", value));
+      expect_read(STATUS_ADDR, 32'h2, 32'h3, "after a core reset with CTRL.halt set");
+
+      // Release the halt and check the chunk's kernel map
+      ahb_write(CTRL_ADDR, 32'h0);
+      drain($sformatf("halt round %0d", round));
+      if (chunks_started != started + 1)
+        fail($sformatf("halt round %0d: %0d chunks started, expected one", round, chunks_started - started));
+    end
+  endtask
+
+  // Empty chunks behind a stalled egress
+  task automatic test_empty_stall();
+    int counts[5] = '{39, 40, 48, 100, 42};
+    ready_mode = 0;
+    watchdog_cycles = core_cycle + 40000;
+    for (int round = 0; round < 5; round++) begin
+      tb_chunk chunks[$];
+      string what;
+      int completed;
+      bit mixed;
+      mixed = round == 4;
+      what = $sformatf("%0d %s chunks", counts[round], mixed ? "mixed" : "empty");
+      chunks = {};
+      for (int k = 0; k < counts[round]; k++) begin
+        chunks.push_back(small_chunk($sformatf("stall_%0d_%0d", round, k), mixed ? k % 3 : 0, k));
+        chunks[k].plain_keep = !mixed;
+      end
+      completed = chunks_completed;
+      stall_and_release(chunks, what);
+      $display("%s: %0d left egress", what, chunks_completed - completed);
+      core_step(20);
+    end
+  endtask
+
+  // CHUNKS, STATUS.done and STATUS.busy against bursts of chunk ends
+  task automatic test_chunk_count();
+    watchdog_cycles = core_cycle + 60000;
+    count_burst();
+    count_fabric_reset_after();
+    count_core_reset_after();
+    count_in_fabric_reset();
+    count_busy();
+  endtask
+
+  function automatic void empty_chunks(int count, string prefix, output tb_chunk chunks[$]);
+    chunks = {};
+    for (int k = 0; k < count; k++) chunks.push_back(small_chunk($sformatf("%s_%0d", prefix, k), 0, k));
+  endfunction
+
+  // 24 chunk ends about four core cycles apart, then a clear of STATUS.done
+  task automatic count_burst();
+    tb_chunk chunks[$];
+    logic [31:0] base;
+    int cleared;
+    int first_rise;
+    int completed;
+    ahb_read(CHUNKS_ADDR, base);
+    ahb_write(CTRL_ADDR, 32'h2);
+    empty_chunks(24, "burst", chunks);
+    completed = chunks_completed;
+    stall_and_release(chunks, "burst of 24", 100, 300);
+    if (chunks_completed - completed == 24)
+      $display("burst of 24: tlast beats %0d core cycles apart on average",
+               (tlast_cycles[$] - tlast_cycles[tlast_cycles.size() - 24]) / 23);
+    fabric_step_to(last_tlast_edge + 16);
+    expect_register(CHUNKS_ADDR, (base + 24) & 32'hffff, "16 fabric cycles after the last of 24 tlast beats");
+
+    // Clear STATUS.done and watch that nothing sets it again
+    ahb_write(STATUS_ADDR, 32'h4);
+    cleared = fabric_cycle;
+    fabric_step(2);
+    first_rise = -1;
+    while (fabric_cycle < cleared + 200) begin
+      if (fabric_cycle == cleared + 60) expect_register(STATUS_ADDR, 32'h0, "60 fabric cycles after clearing STATUS.done");
+      @(negedge fabric_clk);
+      if (irq !== 1'b0 && first_rise < 0) begin
+        first_rise = fabric_cycle - cleared;
+        fail($sformatf("irq is %b again %0d fabric cycles after STATUS.done was cleared, with no chunk in flight", irq,
+                       first_rise));
+      end
+      fabric_step();
+    end
+    expect_register(STATUS_ADDR, 32'h0, "200 fabric cycles after clearing STATUS.done");
+    expect_register(CHUNKS_ADDR, (base + 24) & 32'hffff, "200 fabric cycles after the clear");
+    ahb_write(CTRL_ADDR, 32'h0);
+  endtask
+
+  // A fabric reset of 3 cycles after 20 chunk ends
+  task automatic count_fabric_reset_after();
+    int delays[4] = '{20, 40, 60, 80};
+    foreach (delays[round]) begin
+      tb_chunk chunks[$];
+      int released;
+      string what;
+      what = $sformatf("20 chunks and a fabric reset %0d fabric cycles later", delays[round]);
+      empty_chunks(20, $sformatf("before_fabric_reset_%0d", round), chunks);
+      stall_and_release(chunks, what, 100, 300);
+      fabric_step_to(last_tlast_edge + delays[round]);
+      fabric_rst_n <= 1'b0;
+      chunks_since_fabric_reset = 0;
+      fabric_step(3);
+      fabric_rst_n <= 1'b1;
+      released = fabric_cycle + 1;
+      fabric_step_to(released + 400);
+      expect_register(CHUNKS_ADDR, 32'h0, $sformatf("400 fabric cycles after %s", what));
+      expect_register(STATUS_ADDR, 32'h0, $sformatf("400 fabric cycles after %s", what));
+      if (irq !== 1'b0) fail($sformatf("irq is %b after %s", irq, what));
+    end
+  endtask
+
+  // A core reset 40, 70 or 100 core cycles after 12 chunk ends
+  task automatic count_core_reset_after();
+    int delays[3] = '{40, 70, 100};
+    foreach (delays[round]) begin
+      tb_chunk chunks[$];
+      logic [31:0] base;
+      string what;
+      what = $sformatf("12 chunks and a core reset %0d core cycles later", delays[round]);
+      ahb_read(CHUNKS_ADDR, base);
+      empty_chunks(12, $sformatf("before_core_reset_%0d", round), chunks);
+      stall_and_release(chunks, what, 100, 300);
+      while (core_cycle < tlast_cycles[$] + delays[round] - 1) core_step();
+      core_reset_length = 8;
+      core_reset_request = 1'b1;
+      while (core_reset_request || !core_rst_n) core_step();
+      while (core_cycle < reset_rise_cycle + reset_exit + 2) core_step();
+      fabric_step(100);
+      expect_register(CHUNKS_ADDR, (base + 12) & 32'hffff, $sformatf("after %s, from %0d", what, base));
+    end
+  endtask
+
+  // Chunk ends 200 core cycles or more apart, all inside a fabric reset of 3,000 cycles
+  task automatic count_in_fabric_reset();
+    int reset_edge;
+    int released;
+    int completed;
+    int closest;
+    ready_mode = 0;
+    fabric_step();
+    fabric_rst_n <= 1'b0;
+    reset_edge = fabric_cycle + 1;
+    chunks_since_fabric_reset = 0;
+    completed = chunks_completed;
+    closest = 1 << 30;
+    for (int k = 0; k < 20; k++) begin
+      send(small_chunk($sformatf("in_fabric_reset_%0d", k), 2 * (k % 2), k));
+      drain($sformatf("chunk %0d inside the fabric reset", k));
+      if (k > 0 && tlast_cycles[$] - tlast_cycles[tlast_cycles.size() - 2] < closest)
+        closest = tlast_cycles[$] - tlast_cycles[tlast_cycles.size() - 2];
+      core_step(200);
+    end
+    if (chunks_completed - completed != 20 || fabric_cycle > reset_edge + 3000 || closest < 200)
+      fail($sformatf("the fabric reset did not hold 20 chunk ends 200 core cycles apart: %0d ends, %0d fabric cycles, %0d apart",
+                     chunks_completed - completed, fabric_cycle - reset_edge, closest));
+    else
+      $display("20 chunk ends at least %0d core cycles apart in %0d fabric cycles of fabric reset", closest,
+               fabric_cycle - reset_edge);
+    fabric_step_to(reset_edge + 2999);
+    fabric_rst_n <= 1'b1;
+    released = fabric_cycle + 1;
+    fabric_step_to(released + 16);
+    expect_register(CHUNKS_ADDR, 32'd20, "16 fabric cycles after a fabric reset that held 20 chunk ends");
+    expect_register(STATUS_ADDR, 32'h4, "16 fabric cycles after a fabric reset that held 20 chunk ends");
+    fabric_step(200);
+    expect_register(CHUNKS_ADDR, 32'd20, "200 fabric cycles after the fabric reset");
+  endtask
+
+  // STATUS.busy read in every fabric cycle while 20 chunks wait and then leave slowly
+  // A read issued after fabric edge e shows the register after edge e + 1. STATUS.busy lags the core
+  // by two to three fabric cycles, so it must read 1 from edge s + 3 of the first ingest beat to edge
+  // t + 1 of the last tlast beat, and 0 from edge t + 3.
+  task automatic count_busy();
+    tb_chunk chunks[$];
+    logic [31:0] reads[int];
+    int hold_start[$];
+    int hold_end[$];
+    bit watching;
+    int wrong;
+    watching = 1'b1;
+    chunks = {};
+    for (int k = 0; k < 20; k++) chunks.push_back(small_chunk($sformatf("busy_%0d", k), 2 * (1 - k % 2), k));
+    fork
+      begin
+        stall_and_release(chunks, "busy with 20 chunks", 10, 300);
+        fabric_step(8);
+        watching = 1'b0;
+      end
+      begin
+        bit held;
+        held = 1'b0;
+        while (watching) begin
+          core_step();
+          if ((expected_queue.size() > 0) != held) begin
+            held = expected_queue.size() > 0;
+            if (held) hold_start.push_back(fabric_edges_before($realtime - core_period * 0.3));
+            else hold_end.push_back(fabric_edges_before($realtime - core_period * 0.3));
+          end
+        end
+      end
+      begin
+        int cycle;
+        cycle = -1;
+        while (watching || cycle >= 0) begin
+          ahb_hsel <= watching;
+          ahb_htrans <= watching ? 2'b10 : 2'b00;
+          ahb_haddr <= STATUS_ADDR;
+          ahb_hwrite <= 1'b0;
+          ahb_hsize <= 3'd2;
+          ahb_hready <= 1'b1;
+          @(negedge fabric_clk);
+          if (cycle >= 0) reads[cycle] = ahb_hrdata;
+          cycle = watching ? fabric_cycle : -1;
+          fabric_step();
+        end
+      end
+    join
+
+    // Judge each read against the stretches in which the core held a chunk
+    wrong = 0;
+    if (hold_start.size() == 0 || hold_end.size() != hold_start.size()) begin
+      fail($sformatf("busy with 20 chunks: %0d stretches began and %0d ended", hold_start.size(), hold_end.size()));
+      return;
+    end
+    $display("busy with 20 chunks: %0d stretches with a chunk held, %0d STATUS reads", hold_start.size(), reads.size());
+    foreach (reads[e]) begin
+      bit must_be_set;
+      bit must_be_clear;
+      must_be_set = 1'b0;
+      must_be_clear = e >= hold_end[$] + 2;
+      foreach (hold_start[k]) if (e + 1 >= hold_start[k] + 3 && e <= hold_end[k]) must_be_set = 1'b1;
+      if ((must_be_set && reads[e][0] !== 1'b1) || (must_be_clear && reads[e][0] !== 1'b0)) begin
+        if (wrong < report_limit)
+          fail($sformatf("STATUS reads %08h %0d fabric cycles after the first ingest beat, %0d before the last tlast beat, with %s",
+                         reads[e], e - hold_start[0], hold_end[$] - e, must_be_set ? "a chunk held" : "none held"));
+        wrong++;
+      end
+    end
+    if (wrong > report_limit) fail($sformatf("busy with 20 chunks: %0d STATUS reads wrong in all", wrong));
+    else if (wrong == 0) $display("STATUS.busy read 1 throughout the 20 chunks and fell after the last");
+  endtask
+
+  // Reset both domains between the tests of one run
+  task automatic restart();
+    drain("before the next test");
+    ready_mode = 0;
+    core_step(20);
+    recover_core();
+    fabric_step();
+    fabric_rst_n <= 1'b0;
+    chunks_since_fabric_reset = 0;
+    fabric_step(6);
+    fabric_rst_n <= 1'b1;
+    fabric_step(2);
+    watchdog_cycles = 400000;
+  endtask
+
   // End the run with its verdict
   task automatic finish_run();
     if (expected_queue.size() != 0 || ingest_queue.size() != 0)
@@ -1491,20 +1921,38 @@ module kmb_tb;
     reset_rise_cycle = core_cycle;
     core_step(6);
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "toggle": test_toggle();
-      "short": test_short();
-      "edges": test_edges();
-      "sparse": test_sparse();
-      "repeat": test_repeat();
-      "slab": test_slab();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "regs": test_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of a comma-separated list, resetting both domains between them
+    begin
+      string names[$];
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name.getc(k) == ",") begin
+          names.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      foreach (names[k]) begin
+        if (k > 0) restart();
+        $display("test %s from core cycle %0d", names[k], core_cycle);
+        case (names[k])
+          "workload": test_workload();
+          "random": test_random();
+          "toggle": test_toggle();
+          "short": test_short();
+          "edges": test_edges();
+          "sparse": test_sparse();
+          "repeat": test_repeat();
+          "slab": test_slab();
+          "core_reset": test_core_reset();
+          "fabric_reset": test_fabric_reset();
+          "regs": test_regs();
+          "halt_core_reset": test_halt_core_reset();
+          "empty_stall": test_empty_stall();
+          "chunk_count": test_chunk_count();
+          default: fail($sformatf("unknown test %s", names[k]));
+        endcase
+      end
+    end
 
     // Check that nothing more leaves egress
     wait_idle();
