@@ -27,8 +27,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low at sign-off. The layout flow reads this file without
 # SIGNOFF_MODE and leaves scan_en free, so that the shift paths into
 # every scan input get their hold repair. scan_en only switches with the
-# clocks at the shift rate, whose mode times its setup, so the flow takes
-# no setup check from it at the functional rate.
+# clocks at the shift rate, and the shift mode times it with its budget,
+# so the flow takes no setup check from it at the functional rate.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
@@ -51,8 +51,9 @@ set_input_delay {*}$core -min 0 $ingest_inputs
 set_output_delay {*}$core -max 363.6 [get_ports ingest_tready]
 set_output_delay {*}$core -min 0 [get_ports ingest_tready]
 
-# Egress stream, 591 ps outside the block. egress_tready steers the output
-# slice's gate enable within the 291 ps left, and is timed as it is.
+# Egress stream, 591 ps outside the block. egress_tready reaches the load
+# enables of the output slice's data registers, in ten groups of 32 bits,
+# within the 291 ps left, and is timed as it is.
 set egress_outputs [get_ports {egress_tvalid egress_tdata[*] egress_tkeep[*] egress_tlast}]
 set_output_delay {*}$core -max 591 $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs

@@ -18,9 +18,9 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en high, as the tester does for the whole shift, so that every
-# flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its change between shift and capture is
+# timed at every scan flop and clock gate of both domains. Its budget is
+# with the chain ports below.
 
 # Hold test_mode high, as the tester does in every test mode, so that
 # core_rst_n drives the core flops' synchronous reset past the reset
@@ -50,6 +50,12 @@ set_input_delay {*}$fabric -max 5000 [get_ports scan_in[15]]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in[15]]
 set_output_delay {*}$fabric -max 5000 [get_ports scan_out[15]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[15]]
+
+# Scan enable, 50% of the shift period, to the flops of both domains
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # Resets, held high by the tester and timed as synchronous inputs, 40%
 # of the shift period. In test_mode core_rst_n bypasses the reset

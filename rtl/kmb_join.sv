@@ -88,6 +88,7 @@ module kmb_join
     .chunk_ready  (chunk_ready),
     .chunk_length (chunk_length),
     .finished     (finished),
+    .cp_hold      (cp_hold),
     .clear        (clear),
     .run          (run),
     .code         (code),

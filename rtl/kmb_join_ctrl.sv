@@ -10,6 +10,7 @@ module kmb_join_ctrl
   input  logic                          chunk_ready,
   input  logic [LENGTH_BITS-1:0]        chunk_length,
   input  logic                          finished,
+  input  logic                          cp_hold,
   output logic                          clear,
   output logic                          run,
   output logic [CODE_BITS-1:0]          code,
@@ -23,7 +24,8 @@ module kmb_join_ctrl
   typedef enum logic [1:0] {
     IDLE,
     CLEAR,
-    RUN
+    RUN,
+    EMPTY
   } state_t;
 
   state_t                 state;
@@ -33,6 +35,7 @@ module kmb_join_ctrl
   logic                   start;
   logic                   advance;
   logic                   empty;
+  logic                   empty_done;
   logic [1:0]             next_dx;
   logic [1:0]             next_dy;
   logic [1:0]             next_dz;
@@ -56,6 +59,9 @@ module kmb_join_ctrl
   assign advance = (state == RUN) & finished & (code != last_code);
   assign next_code = start ? first_code : code + 5'd1;
 
+  // Close an empty chunk only once compaction has room for its end beat
+  assign empty_done = ((state == IDLE) & chunk_ready & empty & ~cp_hold) | ((state == EMPTY) & ~cp_hold);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -64,10 +70,17 @@ module kmb_join_ctrl
         IDLE: begin
           if (start) begin
             state <= CLEAR;
+          end else if (chunk_ready & empty & cp_hold) begin
+            state <= EMPTY;
           end
         end
         CLEAR: begin
           state <= RUN;
+        end
+        EMPTY: begin
+          if (!cp_hold) begin
+            state <= IDLE;
+          end
         end
         default: begin
           if (finished) begin
@@ -111,7 +124,7 @@ module kmb_join_ctrl
     if (!rst_n) begin
       join_done <= 1'b0;
     end else begin
-      join_done <= ((state == IDLE) & chunk_ready & empty) | ((state == RUN) & finished & (code == last_code));
+      join_done <= empty_done | ((state == RUN) & finished & (code == last_code));
     end
   end
 

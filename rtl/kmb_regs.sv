@@ -22,8 +22,8 @@ module kmb_regs (
   output logic        ctrl_halt,
   input  logic        status_busy,
   input  logic        status_halted,
-  input  logic        chunk_request,
-  output logic        chunk_acknowledge
+  input  logic [15:0] done_gray,
+  input  logic        core_reset
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4B4D_4201;
@@ -43,6 +43,9 @@ module kmb_regs (
   logic        ctrl_irq_enable_next;
   logic        status_done;
   logic        status_done_next;
+  logic [15:0] done_count;
+  logic [15:0] done_seen;
+  logic [15:0] done_new;
   logic        chunk_event;
   logic        chunks_clk;
   logic [15:0] chunks;
@@ -81,8 +84,23 @@ module kmb_regs (
   assign ctrl_halt_next = write_ctrl ? ahb_hwdata[0] : ctrl_halt;
   assign ctrl_irq_enable_next = write_ctrl ? ahb_hwdata[1] : ctrl_irq_enable;
 
-  // Acknowledge each chunk request and count it once
-  assign chunk_event = chunk_request & ~chunk_acknowledge;
+  // Decode the core's completion count
+  for (genvar i = 0; i < 16; i++) begin : g_decode
+    assign done_count[i] = ^done_gray[15:i];
+  end
+
+  // Take the completions since the last cycle. A fabric reset holds the
+  // last count seen, so chunks that end in the reset are counted after it.
+  // While the core's reset flag is up the count is taken as the new start,
+  // since a core reset clears it.
+  assign done_new = done_count - done_seen;
+  assign chunk_event = ~core_reset & (done_new != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst_n || core_reset) begin
+      done_seen <= done_count;
+    end
+  end
 
   // Let a new completion win over a write of one in the same cycle
   assign status_done_next = chunk_event | (status_done & ~(status_write_strobe & ahb_hwdata[2]));
@@ -92,13 +110,11 @@ module kmb_regs (
       ctrl_halt <= 1'b0;
       ctrl_irq_enable <= 1'b0;
       status_done <= 1'b0;
-      chunk_acknowledge <= 1'b0;
       irq <= 1'b0;
     end else begin
       ctrl_halt <= ctrl_halt_next;
       ctrl_irq_enable <= ctrl_irq_enable_next;
       status_done <= status_done_next;
-      chunk_acknowledge <= chunk_request;
       irq <= status_done_next & ctrl_irq_enable_next;
     end
   end
@@ -116,7 +132,7 @@ module kmb_regs (
     if (!rst_n) begin
       chunks <= '0;
     end else begin
-      chunks <= chunks + 1'b1;
+      chunks <= chunks + done_new;
     end
   end
 

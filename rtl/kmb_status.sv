@@ -1,75 +1,69 @@
-// Core-side status and chunk events
+// Core-side status and chunk count
 
 module kmb_status (
-  input  logic clk,
-  input  logic rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
-  input  logic chunk_start,
-  input  logic chunk_done,
-  input  logic halted,
+  input  logic        chunk_start,
+  input  logic        chunk_done,
+  input  logic        halted,
 
-  output logic status_busy,
-  output logic status_halted,
+  output logic        status_busy,
+  output logic        status_halted,
 
-  output logic chunk_request,
-  input  logic chunk_acknowledge
+  output logic [15:0] done_gray,
+  output logic        reset_flag
 );
 
-  localparam int COUNT_BITS = 4;
-  localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
+  // Compaction's hold stops the next chunk once its buffer fills, and the
+  // bench's stalled egress runs never see more than 22 chunks held, so six
+  // bits leave ample room
+  localparam int HELD_BITS = 6;
 
-  logic [COUNT_BITS-1:0] held;
-  logic [COUNT_BITS-1:0] held_next;
-  logic [COUNT_BITS-1:0] pending;
-  logic [COUNT_BITS-1:0] pending_next;
-  logic                  launch;
-  logic                  request_next;
+  // Clear the count four cycles into a reset, and keep the flag up until
+  // twelve cycles after the reset ends, so that the fabric sees the flag
+  // before the count jumps and still sees it once the jump has crossed
+  localparam int FLAG_CYCLES = 12;
+  localparam int CLEAR_STAGE = 3;
+
+  logic [HELD_BITS-1:0]   held;
+  logic [HELD_BITS-1:0]   held_next;
+  logic [15:0]            done_count;
+  logic [15:0]            done_count_next;
+  logic [FLAG_CYCLES-1:0] reset_history;
 
   // Count chunks between their first ingest beat and their last egress beat
-  always_comb begin
-    held_next = held;
-    if (chunk_start && !chunk_done && held != COUNT_MAX) begin
-      held_next = held + 1'b1;
-    end else if (chunk_done && !chunk_start && held != '0) begin
-      held_next = held - 1'b1;
-    end
-  end
+  assign held_next = held + HELD_BITS'(chunk_start) - HELD_BITS'(chunk_done);
 
-  // Start a handshake only once the previous one has fully returned to idle
-  assign launch = ~chunk_request & ~chunk_acknowledge & (pending != '0);
-
-  always_comb begin
-    pending_next = pending;
-    if (chunk_done && !launch && pending != COUNT_MAX) begin
-      pending_next = pending + 1'b1;
-    end else if (launch && !chunk_done) begin
-      pending_next = pending - 1'b1;
-    end
-  end
-
-  always_comb begin
-    request_next = chunk_request;
-    if (chunk_request && chunk_acknowledge) begin
-      request_next = 1'b0;
-    end else if (launch) begin
-      request_next = 1'b1;
-    end
-  end
-
-  // Hold the crossing levels in flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
-      pending <= '0;
-      chunk_request <= 1'b0;
       status_busy <= 1'b0;
       status_halted <= 1'b0;
     end else begin
       held <= held_next;
-      pending <= pending_next;
-      chunk_request <= request_next;
       status_busy <= held_next != '0;
       status_halted <= halted;
+    end
+  end
+
+  // Record the last cycles of reset, with no reset of its own
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[FLAG_CYCLES-2:0], ~rst_n};
+    reset_flag <= ~rst_n | (|reset_history);
+  end
+
+  // Count completed chunks in Gray code for the fabric, which takes the
+  // count as its new start while the reset flag is up
+  assign done_count_next = done_count + 16'(chunk_done);
+
+  always_ff @(posedge clk) begin
+    if (reset_history[CLEAR_STAGE]) begin
+      done_count <= '0;
+      done_gray <= '0;
+    end else begin
+      done_count <= done_count_next;
+      done_gray <= done_count_next ^ (done_count_next >> 1);
     end
   end
 

@@ -74,10 +74,10 @@ module kmb_top
   logic                              core_halted;
   logic                              fabric_busy;
   logic                              fabric_halted;
-  logic                              core_request;
-  logic                              fabric_request;
-  logic                              fabric_acknowledge;
-  logic                              core_acknowledge;
+  logic [15:0]                       core_done_gray;
+  logic [15:0]                       fabric_done_gray;
+  logic                              core_reset_flag;
+  logic                              fabric_core_reset;
 
   // Synchronize the core reset
   kmb_reset_sync #(
@@ -240,14 +240,15 @@ module kmb_top
     .halted            (halted),
     .status_busy       (core_busy),
     .status_halted     (core_halted),
-    .chunk_request     (core_request),
-    .chunk_acknowledge (core_acknowledge)
+    .done_gray         (core_done_gray),
+    .reset_flag        (core_reset_flag)
   );
 
-  // Cross the halt control into the core
+  // Cross the halt control into the core, through the core's reset too,
+  // so that halt holds the port closed in the first cycle after a reset
   kmb_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .WIDTH      (1),
+    .RESETTABLE (1'b0)
   ) u_sync_halt (
     .clk   (core_clk),
     .rst_n (rst_n),
@@ -255,7 +256,7 @@ module kmb_top
     .q     (halt)
   );
 
-  // Cross the status levels and the chunk request into the fabric
+  // Cross the status levels into the fabric
   kmb_sync #(
     .WIDTH       (2),
     .RESET_VALUE (2'b00)
@@ -266,26 +267,26 @@ module kmb_top
     .q     ({fabric_halted, fabric_busy})
   );
 
+  // Cross the completion count and the core's reset flag. Neither
+  // synchronizer is reset, so both keep tracking through either reset.
   kmb_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
-  ) u_sync_request (
+    .WIDTH      (16),
+    .RESETTABLE (1'b0)
+  ) u_sync_done (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
-    .d     (core_request),
-    .q     (fabric_request)
+    .d     (core_done_gray),
+    .q     (fabric_done_gray)
   );
 
-  // Reset the returning acknowledge high, so that after a core reset alone
-  // no new request starts until the fabric is seen idle
   kmb_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_sync_acknowledge (
-    .clk   (core_clk),
-    .rst_n (rst_n),
-    .d     (fabric_acknowledge),
-    .q     (core_acknowledge)
+    .WIDTH      (1),
+    .RESETTABLE (1'b0)
+  ) u_sync_core_reset (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_reset_flag),
+    .q     (fabric_core_reset)
   );
 
   // Register file
@@ -307,8 +308,8 @@ module kmb_top
     .ctrl_halt         (ctrl_halt),
     .status_busy       (fabric_busy),
     .status_halted     (fabric_halted),
-    .chunk_request     (fabric_request),
-    .chunk_acknowledge (fabric_acknowledge)
+    .done_gray         (fabric_done_gray),
+    .core_reset        (fabric_core_reset)
   );
 
 endmodule

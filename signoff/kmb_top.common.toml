@@ -50,11 +50,11 @@ scheme = "synchroniser"
 from = ["u_status.status_busy", "u_status.status_halted"]
 reason = "status levels taken into the fabric domain through kmb_sync"
 
-# Chunk completions: four-phase request and acknowledge
+# Chunk completions: a Gray-coded count and the core's reset flag
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status.chunk_request", "u_regs.chunk_acknowledge"]
-reason = "four-phase handshake, each direction a single flop through kmb_sync"
+from = ["u_status.done_gray", "u_status.reset_flag"]
+reason = "the completion count changes by one a core cycle in Gray code, and the reset flag is a level; each bit is taken into the fabric through kmb_sync"
 
 # Core reset: asynchronous assertion, released through kmb_reset_sync
 [[crossing]]
