@@ -85,9 +85,9 @@ include checks/rules.mk
 # Revision B
 include eco/rules.mk
 
-# Bad-input tests of the project's own checks, revision B's own limits
-# and the cell breakdown, one include each
--include tests/scan/rules.mk tests/checks/rules.mk tests/mutants/rules.mk scripts/size.mk
+# Bad-input tests of the project's own checks and of the unit benches,
+# revision B's own limits and the cell breakdown, one include each
+-include tests/scan/rules.mk tests/checks/rules.mk tests/mutants/rules.mk tests/unit/rules.mk scripts/size.mk
 
 # Hand-off of both revisions
 include flow/handoff.mk

@@ -23,9 +23,13 @@ MODULES = {
     "u_status": "kmb_status",
     "u_sync_halt": "kmb_sync",
     "u_sync_status": "kmb_sync",
+    "u_sync_done": "kmb_sync",
+    "u_sync_core_reset": "kmb_sync",
+    "u_regs": "kmb_regs",
+    # Synchronizers of the completion handshake in the RTL before fa8044f,
+    # which size-growth still synthesizes
     "u_sync_request": "kmb_sync",
     "u_sync_acknowledge": "kmb_sync",
-    "u_regs": "kmb_regs",
 }
 EXPANDED = ("u_front",)
 

@@ -63,7 +63,7 @@ module join_core_tb;
 
   kmb_join_ctrl u_ctrl (
     .clk (clk), .rst_n (rst_n), .part_index (part_index),
-    .chunk_ready (chunk_ready), .chunk_length (chunk_length), .finished (finished),
+    .chunk_ready (chunk_ready), .chunk_length (chunk_length), .finished (finished), .cp_hold (cp_hold),
     .clear (clear), .run (run), .code (code), .delta (delta), .dx (dx), .dy (dy), .dz (dz),
     .join_done (join_done)
   );

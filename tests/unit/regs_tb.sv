@@ -9,6 +9,15 @@ module regs_tb;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
   localparam logic [11:0] CHUNKS_ADDR = 12'h00C;
 
+  localparam realtime FABRIC_PERIOD = 2.5;
+  localparam int COUNT_LAG = 16;
+
+  // Core reset lengths in core cycles (zero for a pulse shorter than a
+  // cycle), and the core cycles from a completion to each fall of
+  // core_rst_n. The core logic enters reset two cycles after the fall.
+  localparam int RESET_LENGTHS[6] = '{0, 1, 3, 6, 17, 40};
+  localparam int RESET_GAPS[6] = '{16, 40, 1, 4, 10, 2};
+
   logic        core_clk;
   logic        core_rst_n;
   logic        fabric_clk;
@@ -37,10 +46,10 @@ module regs_tb;
   logic        core_halted;
   logic        fabric_busy;
   logic        fabric_halted;
-  logic        core_request;
-  logic        fabric_request;
-  logic        fabric_acknowledge;
-  logic        core_acknowledge;
+  logic [15:0] core_done_gray;
+  logic [15:0] fabric_done_gray;
+  logic        core_reset_flag;
+  logic        fabric_core_reset;
 
   int          errors;
   logic        reset_edge_seen = 1'b0;
@@ -55,18 +64,18 @@ module regs_tb;
   );
 
   kmb_status u_status (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .chunk_start       (chunk_start),
-    .chunk_done        (chunk_done),
-    .halted            (halted),
-    .status_busy       (core_busy),
-    .status_halted     (core_halted),
-    .chunk_request     (core_request),
-    .chunk_acknowledge (core_acknowledge)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .chunk_start   (chunk_start),
+    .chunk_done    (chunk_done),
+    .halted        (halted),
+    .status_busy   (core_busy),
+    .status_halted (core_halted),
+    .done_gray     (core_done_gray),
+    .reset_flag    (core_reset_flag)
   );
 
-  kmb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_sync_halt (
+  kmb_sync #(.WIDTH(1), .RESETTABLE(1'b0)) u_sync_halt (
     .clk   (core_clk),
     .rst_n (rst_n),
     .d     (ctrl_halt),
@@ -80,40 +89,40 @@ module regs_tb;
     .q     ({fabric_halted, fabric_busy})
   );
 
-  kmb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_sync_request (
+  kmb_sync #(.WIDTH(16), .RESETTABLE(1'b0)) u_sync_done (
     .clk   (fabric_clk),
     .rst_n (fabric_rst_n),
-    .d     (core_request),
-    .q     (fabric_request)
+    .d     (core_done_gray),
+    .q     (fabric_done_gray)
   );
 
-  kmb_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync_acknowledge (
-    .clk   (core_clk),
-    .rst_n (rst_n),
-    .d     (fabric_acknowledge),
-    .q     (core_acknowledge)
+  kmb_sync #(.WIDTH(1), .RESETTABLE(1'b0)) u_sync_core_reset (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_reset_flag),
+    .q     (fabric_core_reset)
   );
 
   kmb_regs u_regs (
-    .clk               (fabric_clk),
-    .rst_n             (fabric_rst_n),
-    .scan_en           (1'b0),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (ahb_hsize),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hready),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_hrdata        (ahb_hrdata),
-    .irq               (irq),
-    .ctrl_halt         (ctrl_halt),
-    .status_busy       (fabric_busy),
-    .status_halted     (fabric_halted),
-    .chunk_request     (fabric_request),
-    .chunk_acknowledge (fabric_acknowledge)
+    .clk           (fabric_clk),
+    .rst_n         (fabric_rst_n),
+    .scan_en       (1'b0),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq),
+    .ctrl_halt     (ctrl_halt),
+    .status_busy   (fabric_busy),
+    .status_halted (fabric_halted),
+    .done_gray     (fabric_done_gray),
+    .core_reset    (fabric_core_reset)
   );
 
   // Unrelated clocks
@@ -133,26 +142,193 @@ module regs_tb;
     forever #1.25 fabric_clk = ~fabric_clk;
   end
 
+  // Stop a run that hangs or floods the log
+  string step_name = "power-up";
+
+  initial begin
+    #20000;
+    $error("time-out in step: %s", step_name);
+    $display("FAIL regs_tb: time-out");
+    $fatal(1, "regs_tb timed out");
+  end
+
+  always @(errors) begin
+    if (errors >= 200) begin
+      $display("FAIL regs_tb: %0d errors, stopped", errors);
+      $fatal(1, "regs_tb stopped after %0d errors", errors);
+    end
+  end
+
+  task automatic begin_step(string name);
+    step_name = name;
+    $display("step: %s", name);
+  endtask
+
+  function automatic logic [15:0] gray_count(logic [15:0] gray);
+    logic [15:0] count;
+    for (int i = 0; i < 16; i++) begin
+      count[i] = ^(gray >> i);
+    end
+    return count;
+  endfunction
+
+  // Each monitor reports the first cycle of a failure and stays quiet
+  // until the failure ends, so that one fault does not flood the log
+
   // Check the bus response and the interrupt every fabric cycle
+  logic response_quiet = 1'b0;
+  logic irq_quiet = 1'b0;
+  logic irq_reset_quiet = 1'b0;
+
   always @(posedge fabric_clk) begin
-    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+    logic response_bad;
+    logic irq_bad;
+    logic irq_reset_bad;
+    response_bad = ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0;
+    if (response_bad && !response_quiet) begin
       $error("hreadyout or hresp wrong at %0.3f ns", $realtime);
       errors++;
     end
-    if (irq !== (u_regs.status_done & u_regs.ctrl_irq_enable)) begin
+    response_quiet <= response_bad;
+    irq_bad = irq !== (u_regs.status_done & u_regs.ctrl_irq_enable);
+    if (irq_bad && !irq_quiet) begin
       $error("irq %b does not follow done %b and enable %b at %0.3f ns", irq, u_regs.status_done, u_regs.ctrl_irq_enable, $realtime);
       errors++;
     end
+    irq_quiet <= irq_bad;
     // The reset is synchronous, so irq is low from the first edge that sees it
-    if (!fabric_rst_n && !reset_edge_seen) begin
-      reset_edge_seen <= 1'b1;
-    end else if (!fabric_rst_n && irq !== 1'b0) begin
+    irq_reset_bad = !fabric_rst_n && reset_edge_seen && irq !== 1'b0;
+    if (irq_reset_bad && !irq_reset_quiet) begin
       $error("irq high in fabric reset at %0.3f ns", $realtime);
       errors++;
     end
-    if (fabric_rst_n) begin
-      reset_edge_seen <= 1'b0;
+    irq_reset_quiet <= irq_reset_bad;
+    reset_edge_seen <= !fabric_rst_n;
+  end
+
+  // Check the Gray count every core cycle. Outside a core reset it steps
+  // by one in exactly one bit. The clear in a core reset may change many
+  // bits, but only to zero and only once the reset flag has been up for
+  // three core cycles, longer than a fabric cycle, so that the fabric sees
+  // the flag first.
+  logic        gray_watch = 1'b0;
+  logic        gray_primed = 1'b0;
+  logic        gray_unknown_quiet = 1'b0;
+  logic [15:0] gray_last;
+  int          flag_age = 0;
+  int          gray_clears = 0;
+
+  always @(posedge core_clk) begin
+    logic gray_unknown;
+    gray_unknown = gray_watch && $isunknown({core_done_gray, core_reset_flag});
+    if (gray_unknown && !gray_unknown_quiet) begin
+      $error("done_gray %h or reset_flag %b unknown at %0.3f ns", core_done_gray, core_reset_flag, $realtime);
+      errors++;
     end
+    gray_unknown_quiet <= gray_unknown;
+    if (gray_watch && !gray_unknown && gray_primed && core_done_gray !== gray_last) begin
+      if (core_done_gray == '0 && flag_age >= 3) begin
+        gray_clears++;
+      end else if ($countones(core_done_gray ^ gray_last) > 1) begin
+        $error("done_gray changed in %0d bits in one core cycle, %h to %h, reset flag up for %0d cycles, at %0.3f ns",
+               $countones(core_done_gray ^ gray_last), gray_last, core_done_gray, flag_age, $realtime);
+        errors++;
+      end else if (gray_count(core_done_gray) != gray_count(gray_last) + 16'd1) begin
+        $error("done_gray stepped from count %0d to %0d at %0.3f ns", gray_count(gray_last), gray_count(core_done_gray), $realtime);
+        errors++;
+      end
+    end
+    gray_primed <= gray_watch & ~$isunknown(core_done_gray);
+    gray_last <= core_done_gray;
+    flag_age <= (core_reset_flag === 1'b1) ? flag_age + 1 : 0;
+  end
+
+  // Check CHUNKS against the completions given since a known value. Every
+  // completion must be counted within 16 fabric cycles of the core edge
+  // that took it, and nothing more.
+  logic        count_watch = 1'b0;
+  logic        count_quiet = 1'b0;
+  logic [15:0] count_base;
+  realtime     stamps [$];
+  int          counted;
+  realtime     longest_lag;
+  int          largest_step;
+  logic [15:0] chunks_last;
+  realtime     fabric_last_edge = 0.0;
+
+  always @(posedge fabric_clk) begin
+    int seen;
+    int due;
+    logic count_bad;
+    count_bad = 1'b0;
+    if (count_watch) begin
+      seen = int'(16'(u_regs.chunks - count_base));
+      due = 0;
+      foreach (stamps[i]) begin
+        if (stamps[i] <= fabric_last_edge - COUNT_LAG * FABRIC_PERIOD) begin
+          due++;
+        end
+      end
+      count_bad = $isunknown(u_regs.chunks) || seen < due || seen > stamps.size();
+      if (count_bad && !count_quiet) begin
+        if ($isunknown(u_regs.chunks)) begin
+          $error("CHUNKS unknown at %0.3f ns", $realtime);
+        end else if (seen < due) begin
+          $error("CHUNKS counted %0d of %0d completions that ended %0d fabric cycles ago or more, at %0.3f ns",
+                 seen, due, COUNT_LAG, $realtime);
+        end else begin
+          $error("CHUNKS counted %0d completions where %0d were given, at %0.3f ns", seen, stamps.size(), $realtime);
+        end
+        errors++;
+      end
+      while (counted < seen && counted < stamps.size()) begin
+        if (fabric_last_edge - stamps[counted] > longest_lag) begin
+          longest_lag = fabric_last_edge - stamps[counted];
+        end
+        counted++;
+      end
+      if (int'(16'(u_regs.chunks - chunks_last)) > largest_step) begin
+        largest_step = int'(16'(u_regs.chunks - chunks_last));
+      end
+    end
+    count_quiet <= count_bad;
+    chunks_last <= u_regs.chunks;
+    fabric_last_edge = $realtime;
+  end
+
+  // Check that STATUS.busy and STATUS.halted are low from four fabric
+  // cycles after the core logic enters reset until it leaves
+  realtime core_entry = -1.0;
+  logic    status_quiet = 1'b0;
+
+  always @(rst_n) begin
+    core_entry = (rst_n === 1'b0) ? $realtime : -1.0;
+  end
+
+  always @(posedge fabric_clk) begin
+    logic status_bad;
+    status_bad = core_entry >= 0.0 && $realtime - core_entry > 4 * FABRIC_PERIOD && (fabric_busy !== 1'b0 || fabric_halted !== 1'b0);
+    if (status_bad && !status_quiet) begin
+      $error("STATUS.busy %b or halted %b still set %0.1f fabric cycles into a core reset",
+             fabric_busy, fabric_halted, ($realtime - core_entry) / FABRIC_PERIOD);
+      errors++;
+    end
+    status_quiet <= status_bad;
+  end
+
+  // Check the core's halt against the control while asked to
+  logic halt_watch = 1'b0;
+  logic halt_quiet = 1'b0;
+  logic halt_expected;
+
+  always @(posedge core_clk) begin
+    logic halt_bad;
+    halt_bad = halt_watch && halt !== halt_expected;
+    if (halt_bad && !halt_quiet) begin
+      $error("halt in the core %b, expected %b, core reset %b, at %0.3f ns", halt, halt_expected, ~rst_n, $realtime);
+      errors++;
+    end
+    halt_quiet <= halt_bad;
   end
 
   // Bus tasks: drive just after an edge, sample just before the next
@@ -230,15 +406,64 @@ module regs_tb;
     expect_read(CHUNKS_ADDR, 32'hFFFF_FFFF, 32'(count & 16'hFFFF), what);
   endtask
 
-  // Pulse one completion in the core
+  function automatic int chunks_now();
+    return int'(u_regs.chunks);
+  endfunction
+
+  // Restart the CHUNKS check from the count as it stands
+  task automatic count_restart();
+    count_base = u_regs.chunks;
+    stamps.delete();
+    counted = 0;
+    longest_lag = 0.0;
+    largest_step = 0;
+    count_watch = 1'b1;
+  endtask
+
+  // Start chunks in consecutive core cycles
+  int held_model = 0;
+
+  task automatic start_chunks(int count);
+    @(posedge core_clk);
+    #0.05;
+    chunk_start = 1'b1;
+    repeat (count) @(posedge core_clk);
+    held_model += count;
+    #0.05;
+    chunk_start = 1'b0;
+  endtask
+
+  // Complete chunks in the core, one every spacing core cycles. Every
+  // completion ends a chunk held, so chunks are started ahead where none
+  // is held, and with a spacing of two or more one new chunk starts with
+  // each completion that would leave none held.
+  task automatic complete_chunks(int count, int spacing = 1);
+    int ahead;
+    ahead = (spacing == 1) ? count : 1;
+    if (held_model < ahead) begin
+      start_chunks(ahead - held_model);
+    end
+    @(posedge core_clk);
+    #0.05;
+    for (int i = 0; i < count; i++) begin
+      chunk_done = 1'b1;
+      chunk_start = (spacing > 1) && (i < count - 1) && (held_model == 1);
+      @(posedge core_clk);
+      completions++;
+      stamps.push_back($realtime);
+      held_model += int'(chunk_start) - 1;
+      #0.05;
+      chunk_done = 1'b0;
+      chunk_start = 1'b0;
+      if (i < count - 1 && spacing > 1) begin
+        repeat (spacing - 1) @(posedge core_clk);
+        #0.05;
+      end
+    end
+  endtask
+
   task automatic complete_chunk();
-    @(posedge core_clk);
-    #0.05;
-    chunk_done = 1'b1;
-    @(posedge core_clk);
-    #0.05;
-    chunk_done = 1'b0;
-    completions++;
+    complete_chunks(1);
   endtask
 
   task automatic core_cycles(int n);
@@ -251,20 +476,75 @@ module regs_tb;
     #0.1;
   endtask
 
-  // Release both resets as the interface asks
+  // Wait up to 20 fabric cycles for a new count in the first stage of the
+  // fabric's synchronizer, or for CHUNKS to move from a value
+  task automatic wait_count_crossing(string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      #0.1;
+      waited++;
+    end while (u_sync_done.sync_stage1 === u_sync_done.sync_stage2 && waited < 20);
+    if (u_sync_done.sync_stage1 === u_sync_done.sync_stage2) begin
+      $error("%s: no new count reached the fabric's synchronizer within 20 fabric cycles", what);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_chunks_change(int from, string what);
+    int waited;
+    waited = 0;
+    while (chunks_now() == from && waited < 20) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    #0.1;
+    if (chunks_now() == from) begin
+      $error("%s: CHUNKS still %0d 20 fabric cycles later", what, from);
+      errors++;
+    end
+  endtask
+
+  // Wait for the core logic to enter reset, then for the first core edge
+  // that takes rst_n high
+  task automatic core_leaves_reset();
+    wait (rst_n === 1'b0);
+    do begin
+      @(posedge core_clk);
+    end while (rst_n !== 1'b1);
+  endtask
+
+  // Release both resets as the interface asks at power-up, the fabric's
+  // at least eight fabric cycles after the core logic enters reset
   task automatic reset_both();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    fabric_cycles(6);
+    fabric_cycles(12);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
-    core_cycles(6);
+    core_cycles(20);
+  endtask
+
+  // Assert the core reset for some core cycles, or for 0.3 ns with zero
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b0;
+    held_model = 0;
+    if (cycles == 0) begin
+      #0.3;
+    end else begin
+      core_cycles(cycles);
+    end
+    core_rst_n = 1'b1;
   endtask
 
   initial begin
     logic [31:0] data;
     int seed;
     int base;
+    int count_before;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -277,8 +557,10 @@ module regs_tb;
     ahb_hwdata = '0;
     bus_idle();
     reset_both();
+    gray_watch = 1'b1;
+    count_restart();
 
-    $display("step: reset values");
+    begin_step("reset values");
     expect_read(ID_ADDR, 32'hFFFF_FFFF, 32'h4B4D_4201, "ID");
     expect_read(CTRL_ADDR, 32'hFFFF_FFFF, 32'h0, "CTRL after reset");
     expect_read(STATUS_ADDR, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
@@ -286,7 +568,7 @@ module regs_tb;
     expect_read(12'h010, 32'hFFFF_FFFF, 32'h0, "unmapped 0x010");
     expect_read(12'hFFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFFC");
 
-    $display("step: writes that must be ignored");
+    begin_step("writes that must be ignored");
     write(ID_ADDR, 32'hFFFF_FFFF);
     expect_read(ID_ADDR, 32'hFFFF_FFFF, 32'h4B4D_4201, "ID after a write");
     write(CTRL_ADDR, 32'h3, 3'b001);
@@ -327,12 +609,12 @@ module regs_tb;
     write(STATUS_ADDR, 32'hFFFF_FFFF);
     expect_read(STATUS_ADDR, 32'hFFFF_FFFF, 32'h0, "STATUS after writing ones");
 
-    $display("step: read after write");
+    begin_step("read after write");
     write_then_read(CTRL_ADDR, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h3, "CTRL");
     write_then_read(CTRL_ADDR, 32'h2, 32'hFFFF_FFFF, 32'h2, "CTRL");
     write_then_read(CTRL_ADDR, 32'h1, 32'hFFFF_FFFF, 32'h1, "CTRL");
 
-    $display("step: halt reaches the core");
+    begin_step("halt reaches the core");
     core_cycles(4);
     if (halt !== 1'b1) begin
       $error("CTRL.halt not in the core within four core cycles");
@@ -346,14 +628,9 @@ module regs_tb;
       errors++;
     end
 
-    $display("step: busy and halted");
-    @(posedge core_clk);
-    #0.05;
-    chunk_start = 1'b1;
+    begin_step("busy and halted");
     halted = 1'b1;
-    @(posedge core_clk);
-    #0.05;
-    chunk_start = 1'b0;
+    start_chunks(1);
     fabric_cycles(4);
     expect_read(STATUS_ADDR, 32'h7, 32'h3, "busy and halted set");
     @(posedge core_clk);
@@ -364,7 +641,7 @@ module regs_tb;
     expect_read(STATUS_ADDR, 32'h7, 32'h4, "busy clear and done set");
     chunks_expect(1, "first chunk counted");
 
-    $display("step: done is write-one-to-clear, irq follows it");
+    begin_step("done is write-one-to-clear, irq follows it");
     write_then_read(STATUS_ADDR, 32'h3, 32'h4, 32'h4, "done kept by a write of zero");
     write_then_read(CTRL_ADDR, 32'h2, 32'h3, 32'h2, "irq enable");
     fabric_cycles(2);
@@ -379,13 +656,10 @@ module regs_tb;
       errors++;
     end
 
-    $display("step: completions ten core cycles apart");
-    base = completions;
-    for (int i = 0; i < 6; i++) begin
-      complete_chunk();
-      core_cycles(8);
-    end
-    fabric_cycles(16 * 6);
+    begin_step("completions ten core cycles apart");
+    base = chunks_now();
+    complete_chunks(6, 10);
+    fabric_cycles(16);
     chunks_expect(base + 6, "six close completions");
     expect_read(STATUS_ADDR, 32'hFFFF_FFFF, 32'h4, "STATUS holds only done, bit 3 reads 0");
     expect_read(CTRL_ADDR, 32'hFFFF_FFFF, 32'h2, "CTRL holds only the enable");
@@ -401,30 +675,47 @@ module regs_tb;
       errors++;
     end
 
-    $display("step: CHUNKS within 16 fabric cycles of one completion");
+    begin_step("CHUNKS within 16 fabric cycles of one completion");
     write(STATUS_ADDR, 32'h4);
     fabric_cycles(2);
+    base = chunks_now();
     complete_chunk();
     fabric_cycles(13);
-    chunks_expect(completions, "one completion, 16 fabric cycles");
+    chunks_expect(base + 1, "one completion, 16 fabric cycles");
 
-    $display("step: a write of one to done in the cycle of a new completion");
+    begin_step("completions four core cycles apart");
+    write(STATUS_ADDR, 32'h4);
+    count_restart();
+    base = chunks_now();
+    complete_chunks(60, 4);
+    fabric_cycles(13);
+    chunks_expect(base + 60, "60 completions four core cycles apart, 16 fabric cycles after the last");
+    expect_read(STATUS_ADDR, 32'h4, 32'h4, "done after completions four core cycles apart");
+    $display("completions four core cycles apart: longest lag %0.1f fabric cycles", longest_lag / FABRIC_PERIOD);
+
+    begin_step("completions in consecutive core cycles");
+    count_restart();
+    base = chunks_now();
+    complete_chunks(7, 1);
+    fabric_cycles(13);
+    chunks_expect(base + 7, "seven completions in consecutive core cycles");
+    $display("completions in consecutive core cycles: longest lag %0.1f fabric cycles, largest step %0d",
+             longest_lag / FABRIC_PERIOD, largest_step);
+    if (largest_step < 2) begin
+      $error("completions in one fabric cycle were not counted in one step: largest step %0d", largest_step);
+      errors++;
+    end
+
+    begin_step("a write of one to done in the cycle of a new completion");
     for (int trial = 0; trial < 3; trial++) begin
-      logic hit;
       write(STATUS_ADDR, 32'h4);
       fabric_cycles(2);
-      hit = 1'b0;
+      base = chunks_now();
       fork
         complete_chunk();
       join_none
-      // Start the address phase when the request has passed the first stage
-      while (!hit) begin
-        @(posedge fabric_clk);
-        #0.1;
-        if (u_sync_request.sync_stage1 && !u_sync_request.sync_stage2 && !fabric_acknowledge) begin
-          hit = 1'b1;
-        end
-      end
+      // Start the address phase when the new count has passed the first stage
+      wait_count_crossing("completion against a clearing write");
       address_phase(STATUS_ADDR, 1'b1, 3'b010);
       @(posedge fabric_clk);
       #0.1;
@@ -436,13 +727,54 @@ module regs_tb;
       end
       fabric_cycles(1);
       expect_read(STATUS_ADDR, 32'h4, 32'h4, "done set by a completion against a clearing write");
-      chunks_expect(completions, "completion counted against a clearing write");
+      chunks_expect(base + 1, "completion counted against a clearing write");
     end
 
-    $display("step: first transfer after a fabric reset");
+    begin_step("more chunks held than four bits count");
+    start_chunks(16 - held_model);
+    fabric_cycles(8);
+    expect_read(STATUS_ADDR, 32'h1, 32'h1, "busy with 16 chunks held");
+
+    // Start eight more, four of them in the cycle of a completion
+    for (int i = 0; i < 8; i++) begin
+      @(posedge core_clk);
+      #0.05;
+      chunk_start = 1'b1;
+      chunk_done = i % 2;
+      @(posedge core_clk);
+      held_model += 1 - int'(chunk_done);
+      if (chunk_done) begin
+        completions++;
+        stamps.push_back($realtime);
+      end
+      #0.05;
+      chunk_start = 1'b0;
+      chunk_done = 1'b0;
+    end
+    fabric_cycles(8);
+    expect_read(STATUS_ADDR, 32'h1, 32'h1, "busy with 20 chunks held");
+    complete_chunks(held_model - 1, 4);
+    fabric_cycles(8);
+    expect_read(STATUS_ADDR, 32'h1, 32'h1, "busy with one chunk held");
+    complete_chunk();
+    fabric_cycles(8);
+    expect_read(STATUS_ADDR, 32'h1, 32'h0, "busy clear once every chunk held has ended");
+
+    begin_step("first transfer after a fabric reset");
+    count_watch = 1'b0;
+    write(CTRL_ADDR, 32'h1);
+    fabric_cycles(2);
     @(posedge fabric_clk);
     #0.1;
     fabric_rst_n = 1'b0;
+    halt_expected = 1'b0;
+    fork
+      begin
+        @(posedge fabric_clk);
+        core_cycles(4);
+        halt_watch = 1'b1;
+      end
+    join_none
     fabric_cycles(3);
     expect_read(CTRL_ADDR, 32'hFFFF_FFFF, 32'h0, "CTRL in fabric reset");
     @(posedge fabric_clk);
@@ -461,107 +793,45 @@ module regs_tb;
       $error("write in the first cycle after fabric reset lost: read %h", ahb_hrdata);
       errors++;
     end
+    halt_watch = 1'b0;
     chunks_expect(0, "CHUNKS cleared by fabric reset");
     expect_read(STATUS_ADDR, 32'h4, 32'h0, "done cleared by fabric reset");
-    completions = 0;
+    count_restart();
 
-    $display("step: core reset alone before the fabric sees the request");
-    complete_chunk();
-    while (!core_request) begin
-      @(posedge core_clk);
-    end
-    #0.05;
-    core_rst_n = 1'b0;
-    core_cycles(12);
-    expect_read(STATUS_ADDR, 32'h3, 32'h0, "busy and halted in core reset");
-    expect_read(CTRL_ADDR, 32'hFFFF_FFFF, 32'h2, "CTRL kept through core reset");
-    core_rst_n = 1'b1;
-    core_cycles(8);
+    begin_step("fabric reset holds the count seen");
+    complete_chunks(3, 6);
     fabric_cycles(20);
-    read(CHUNKS_ADDR, data);
-    $display("chunk interrupted by core reset counted %0d times", data);
-    if (data > 1) begin
-      $error("core reset created a completion: CHUNKS %0d", data);
-      errors++;
-    end
-    completions = int'(data);
-    for (int i = 0; i < 3; i++) begin
-      complete_chunk();
-      core_cycles(10);
-    end
-    fabric_cycles(40);
-    chunks_expect(completions, "completions after core reset");
-
-    $display("step: core reset alone during the acknowledge");
+    chunks_expect(3, "three completions before the fabric reset");
+    count_watch = 1'b0;
+    @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b0;
+    fabric_cycles(2);
     complete_chunk();
-    while (!core_acknowledge || !core_request) begin
-      @(posedge core_clk);
-    end
-    #0.05;
-    core_rst_n = 1'b0;
-    core_cycles(3);
-    core_rst_n = 1'b1;
-    core_cycles(8);
-    fabric_cycles(20);
-    chunks_expect(completions, "no extra count after core reset in the acknowledge");
+    fabric_cycles(8);
+    complete_chunks(2, 4);
+    fabric_cycles(10);
+    expect_read(CHUNKS_ADDR, 32'hFFFF_FFFF, 32'h0, "CHUNKS in fabric reset");
+    fabric_cycles(10);
     complete_chunk();
-    fabric_cycles(20);
-    chunks_expect(completions, "completion after core reset in the acknowledge");
-
-    $display("step: completion just after a short core reset during the acknowledge");
-    for (int trial = 0; trial < 12; trial++) begin
-      complete_chunk();
-      while (!core_acknowledge || !core_request) begin
-        @(posedge core_clk);
-      end
-      #0.05;
-      core_rst_n = 1'b0;
-      #0.3;
-      core_rst_n = 1'b1;
-      while (rst_n) begin
-        @(posedge core_clk);
-      end
-      while (!rst_n) begin
-        @(posedge core_clk);
-      end
-      repeat (trial % 4) @(posedge core_clk);
-      #0.05;
-      chunk_done = 1'b1;
-      @(posedge core_clk);
-      #0.05;
-      chunk_done = 1'b0;
-      completions++;
-      fabric_cycles(20);
-      chunks_expect(completions, "completion just after a short core reset in the acknowledge");
-    end
-
-    $display("step: core reset alone with completions waiting");
-    for (int i = 0; i < 4; i++) begin
-      complete_chunk();
-    end
-    #0.05;
-    core_rst_n = 1'b0;
-    core_cycles(4);
-    core_rst_n = 1'b1;
-    core_cycles(8);
-    fabric_cycles(40);
-    read(CHUNKS_ADDR, data);
-    $display("four completions just before core reset counted %0d", int'(data) - (completions - 4));
-    if (int'(data) > completions || int'(data) < completions - 4) begin
-      $error("core reset with waiting completions gave CHUNKS %0d, expected %0d to %0d", data, completions - 4, completions);
-      errors++;
-    end
-    completions = int'(data);
+    // End one chunk in the last fabric cycle of the reset
+    @(posedge fabric_clk);
+    #0.1;
     complete_chunk();
+    @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b1;
+    fabric_cycles(13);
+    chunks_expect(5, "five chunks ended in the fabric reset, 16 fabric cycles after it");
+    expect_read(STATUS_ADDR, 32'h4, 32'h4, "done set by chunks ended in the fabric reset");
     fabric_cycles(20);
-    chunks_expect(completions, "completion after core reset with waiting completions");
+    chunks_expect(5, "chunks ended in the fabric reset counted once");
 
-    $display("step: fabric reset alone before the request is counted");
+    begin_step("fabric reset just after a completion");
     write(STATUS_ADDR, 32'h4);
     complete_chunk();
     @(posedge fabric_clk);
     #0.1;
-    $display("fabric reset with the request %0s", fabric_acknowledge ? "already counted" : "not yet counted");
     fabric_rst_n = 1'b0;
     for (int i = 0; i < 2; i++) begin
       complete_chunk();
@@ -569,7 +839,7 @@ module regs_tb;
     end
     fabric_cycles(8);
     fabric_rst_n = 1'b1;
-    fabric_cycles(16 * 3);
+    fabric_cycles(16);
     read(CHUNKS_ADDR, data);
     $display("three completions around a fabric reset counted %0d", data);
     if (data < 2 || data > 3) begin
@@ -577,45 +847,166 @@ module regs_tb;
       errors++;
     end
     expect_read(STATUS_ADDR, 32'h4, 32'h4, "done set by completions in fabric reset");
-    completions = int'(data);
 
-    $display("step: fabric reset alone during the acknowledge");
-    write(STATUS_ADDR, 32'h4);
-    complete_chunk();
-    while (!fabric_acknowledge) begin
-      @(posedge fabric_clk);
-    end
-    #0.1;
-    fabric_rst_n = 1'b0;
-    fabric_cycles(4);
-    fabric_rst_n = 1'b1;
-    fabric_cycles(20);
-    chunks_expect(0, "no recount after fabric reset in the acknowledge");
-    expect_read(STATUS_ADDR, 32'h4, 32'h0, "done clear after fabric reset in the acknowledge");
-    completions = 0;
-    for (int i = 0; i < 3; i++) begin
+    begin_step("fabric reset once a completion is counted");
+    for (int trial = 0; trial < 2; trial++) begin
+      count_before = chunks_now();
       complete_chunk();
-      core_cycles(10);
+      wait_chunks_change(count_before, "completion before a fabric reset");
+      fabric_rst_n = 1'b0;
+      fabric_cycles(trial == 0 ? 4 : 1);
+      fabric_rst_n = 1'b1;
+      fabric_cycles(20);
+      chunks_expect(0, "no recount after a fabric reset that follows the count");
+      expect_read(STATUS_ADDR, 32'h4, 32'h0, "done clear after a fabric reset that follows the count");
     end
-    fabric_cycles(40);
-    chunks_expect(completions, "completions after fabric reset in the acknowledge");
 
-    $display("step: one-cycle fabric reset during the acknowledge");
-    complete_chunk();
-    while (!fabric_acknowledge) begin
-      @(posedge fabric_clk);
-    end
-    #0.1;
+    begin_step("one-cycle fabric reset while a count crosses");
+    fork
+      complete_chunk();
+    join_none
+    wait_count_crossing("completion crossing a one-cycle fabric reset");
     fabric_rst_n = 1'b0;
     fabric_cycles(1);
     fabric_rst_n = 1'b1;
     fabric_cycles(20);
-    chunks_expect(0, "no recount after a one-cycle fabric reset in the acknowledge");
+    read(CHUNKS_ADDR, data);
+    $display("completion crossing a one-cycle fabric reset counted %0d times", data);
+    if (data > 1) begin
+      $error("one-cycle fabric reset while a count crosses: CHUNKS %0d, expected 0 or 1", data);
+      errors++;
+    end
+    count_restart();
+    complete_chunks(3, 9);
+    fabric_cycles(20);
+    chunks_expect(int'(data) + 3, "completions after a one-cycle fabric reset");
 
-    $display("step: CHUNKS wraps at 2^16");
+    begin_step("core reset restarts from the count without counting the jump");
+    write(CTRL_ADDR, 32'h2);
+    foreach (RESET_LENGTHS[trial]) begin
+      int entry_gap;
+      logic may_lose;
+      logic halt_set;
+      halt_set = trial % 2;
+      entry_gap = RESET_GAPS[trial];
+      may_lose = entry_gap + 2 < 16;
+      write(CTRL_ADDR, {30'd0, 1'b1, halt_set});
+      fabric_cycles(2);
+      if (gray_count(core_done_gray) < 3) begin
+        $error("core reset trial %0d starts from a count of %0d, too small to show a jump", trial, gray_count(core_done_gray));
+        errors++;
+      end
+
+      // Hold two chunks and show halted, then end one some cycles before the reset
+      halted = 1'b1;
+      start_chunks(2);
+      fabric_cycles(6);
+      write(STATUS_ADDR, 32'h4);
+      fabric_cycles(2);
+      count_before = chunks_now();
+      count_watch = 1'b0;
+      halt_expected = halt_set;
+      halt_watch = 1'b1;
+      complete_chunk();
+      core_cycles(entry_gap - 1);
+      core_reset(RESET_LENGTHS[trial]);
+      halted = 1'b0;
+      core_leaves_reset();
+      fabric_cycles(30);
+      halt_watch = 1'b0;
+      if (core_done_gray !== '0) begin
+        $error("done_gray %h not cleared by a core reset of %0d cycles", core_done_gray, RESET_LENGTHS[trial]);
+        errors++;
+      end
+      read(CHUNKS_ADDR, data);
+      $display("core reset of %0d cycles, %0d core cycles after a completion: %0d counted",
+               RESET_LENGTHS[trial], entry_gap, int'(data) - count_before);
+      if (int'(data) - count_before != 1 && !(may_lose && int'(data) == count_before)) begin
+        $error("core reset of %0d cycles after a completion %0d cycles before: CHUNKS %0d, expected %0d%s",
+               RESET_LENGTHS[trial], entry_gap, data, count_before + 1, may_lose ? " or one less" : "");
+        errors++;
+      end
+      if (int'(data) == count_before) begin
+        expect_read(STATUS_ADDR, 32'h7, 32'h0, "STATUS after a core reset that lost the completion");
+      end else begin
+        expect_read(STATUS_ADDR, 32'h7, 32'h4, "STATUS after a core reset");
+      end
+      expect_read(CTRL_ADDR, 32'hFFFF_FFFF, {30'd0, 1'b1, halt_set}, "CTRL kept through a core reset");
+
+      // Reset again and end a chunk in the first core cycle after the
+      // reset flag's window, which must be counted
+      write(STATUS_ADDR, 32'h4);
+      fabric_cycles(2);
+      base = chunks_now();
+      core_reset(RESET_LENGTHS[trial]);
+      core_leaves_reset();
+      count_restart();
+      start_chunks(1);
+      core_cycles(8);
+      complete_chunk();
+      fabric_cycles(13);
+      chunks_expect(base + 1, "completion in the 13th core cycle after a core reset");
+      expect_read(STATUS_ADDR, 32'h4, 32'h4, "done after a completion following a core reset");
+      if (irq !== 1'b1) begin
+        $error("irq low after a completion following a core reset");
+        errors++;
+      end
+      complete_chunks(4, 4);
+      fabric_cycles(16);
+      chunks_expect(base + 5, "completions after a core reset");
+    end
+    write(CTRL_ADDR, 32'h0);
+
+    begin_step("core reset with no completion between");
+    write(STATUS_ADDR, 32'h4);
+    fabric_cycles(20);
+    count_before = chunks_now();
+    count_watch = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      core_reset(i * i);
+      core_leaves_reset();
+      core_cycles(5);
+    end
+    fabric_cycles(30);
+    chunks_expect(count_before, "CHUNKS unchanged by core resets alone");
+    expect_read(STATUS_ADDR, 32'h4, 32'h0, "done unchanged by core resets alone");
+    count_restart();
+
+    begin_step("core reset inside a fabric reset");
+    complete_chunks(3, 6);
+    fabric_cycles(20);
+    count_before = gray_count(core_done_gray);
+    @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b0;
+    count_watch = 1'b0;
+    fabric_cycles(2);
+    complete_chunks(3, 5);
+    fabric_cycles(4);
+    core_reset(10);
+    core_leaves_reset();
+    fabric_cycles(10);
+    @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b1;
+    fabric_cycles(20);
+    chunks_expect(0, "chunks ended in a fabric reset before a core reset in it");
+    if (count_before == 0) begin
+      $error("the core's count was zero before the fabric reset, so the count seen there could not show");
+      errors++;
+    end
+    expect_read(STATUS_ADDR, 32'h4, 32'h0, "done after a core reset inside a fabric reset");
+    count_restart();
+    complete_chunks(2, 7);
+    fabric_cycles(16);
+    chunks_expect(2, "completions after a core reset inside a fabric reset");
+
+    begin_step("CHUNKS wraps at 2^16");
+    count_watch = 1'b0;
     force u_regs.chunks = 16'hFFFE;
     fabric_cycles(1);
     release u_regs.chunks;
+    count_restart();
     complete_chunk();
     fabric_cycles(20);
     chunks_expect(16'hFFFF, "CHUNKS at the top");
@@ -624,6 +1015,11 @@ module regs_tb;
     chunks_expect(0, "CHUNKS wrapped");
 
     fabric_cycles(4);
+    $display("regs_tb: %0d completions given, done_gray cleared %0d times, %0.1f ns", completions, gray_clears, $realtime);
+    if (gray_clears == 0) begin
+      $error("the Gray check never saw the count cleared by a core reset");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS regs_tb");
     end else begin
