@@ -49,6 +49,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Buffer each scan output at its pin. The chains are stitched after the
+# ports are buffered, so a chain's last flop can drive its scan output
+# over a long wire, whose capacitance the partition's timing view then
+# gives as the pin's own: at the top, chain 10's output reached 339 ps
+# of slew against 320 at SS.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_$name -net_name port_$name
+    puts "$level: buffered output [$bterm getName]"
+  }
+}
+
 # Mend slew on the extracted wires first, with 5% of each limit in hand
 # for sign-off's own extraction: the scan input's port buffer drove 108 um
 # of M5 into a large inverter, 337 ps against 320 at SS in sign-off

@@ -14,11 +14,10 @@ set block [ord::get_db_block]
 # Keep the revision B tie on every replica of the last-lane compare
 set tie_readers [keep_tie $block *u_revb_tie*]
 
-# Size the core from the cell area at the starting utilization, which
-# counts standard cells against the core less the SRAM footprints. The
-# outline keeps the shape of the partition's slot in the top's column.
-set utilization $::env(UTILIZATION)
-set aspect [expr {186.0 / 125.0}]
+# Take the core of the outline fixed at RTL freeze. The starting
+# utilization counts standard cells against the core less the SRAM
+# footprints.
+lassign $::env(CORE_SIZE) core_width core_height
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
 set macro_area 0.0
@@ -27,11 +26,8 @@ foreach macro $macros {
   set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set cell_area [standard_cell_area]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * ceil(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect) / $row_height)}]
 puts [format "$level: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 # Leave 20 sites and 8 rows between die and core for the pins

@@ -12,12 +12,13 @@ JOIN_SDC := constraints/kmb_join_func.sdc
 JOIN_SHIFT_SDC := constraints/kmb_join_shift.sdc
 JOIN_COMMON := $(wildcard flow/common/*.tcl)
 
-# Starting utilization, the channel beside each SRAM's pins in um, the
+# Core of the outline fixed at RTL freeze in um (the die adds 20 sites and
+# 8 rows on each side), the channel beside each SRAM's pins in um, the
 # channel's highest cell densities in percent from its mouth to its
 # closed end, and the placement density. A single density of 40 over the
 # whole channel left the mouths crowded at 58%, so the mouth now takes
 # fewer cells and the closed end more.
-JOIN_UTILIZATION ?= 0.58
+JOIN_CORE_SIZE ?= 193.590 130.140
 JOIN_SRAM_CHANNEL ?= 7.0
 JOIN_CHANNEL_DENSITY ?= 20 45 75
 JOIN_PLACE_DENSITY ?= 0.85
@@ -34,7 +35,7 @@ JOIN_FAST_LIBS := $(call corner_libs,FF)
 
 # Settings that every layout step reads
 join_env = LEVEL=kmb_join BUILD_DIR=$(JOIN_DIR) SDC_FILE=$(JOIN_SDC) SHIFT_SDC_FILE=$(JOIN_SHIFT_SDC) \
-  UTILIZATION=$(JOIN_UTILIZATION) SRAM_CHANNEL=$(JOIN_SRAM_CHANNEL) PLACE_DENSITY=$(JOIN_PLACE_DENSITY) \
+  CORE_SIZE="$(JOIN_CORE_SIZE)" SRAM_CHANNEL=$(JOIN_SRAM_CHANNEL) PLACE_DENSITY=$(JOIN_PLACE_DENSITY) \
   CHANNEL_DENSITY="$(JOIN_CHANNEL_DENSITY)" TYPICAL_LIBS="$(JOIN_TYPICAL_LIBS)" FAST_LIBS="$(JOIN_FAST_LIBS)"
 
 .PHONY: kmb_join kmb_join-synth kmb_join-floorplan kmb_join-pdn kmb_join-place kmb_join-early kmb_join-cts \
@@ -58,7 +59,7 @@ $(JOIN_DIR)/synth.v: $(JOIN_RTL) $(JOIN_SDC) $(SYNTH_SCRIPT)
 # Settings that shape the layout, recorded so that a change redoes it
 JOIN_SETTINGS := $(JOIN_DIR)/layout_settings.txt
 $(JOIN_SETTINGS): FORCE
-	$(call settings_stamp,UTILIZATION=$(JOIN_UTILIZATION) SRAM_CHANNEL=$(JOIN_SRAM_CHANNEL) PLACE_DENSITY=$(JOIN_PLACE_DENSITY) \
+	$(call settings_stamp,CORE_SIZE=$(subst $(space),_,$(JOIN_CORE_SIZE)) SRAM_CHANNEL=$(JOIN_SRAM_CHANNEL) PLACE_DENSITY=$(JOIN_PLACE_DENSITY) \
 	  CHANNEL_DENSITY=$(subst $(space),_,$(JOIN_CHANNEL_DENSITY)) DONT_USE=$(DONT_USE))
 
 $(JOIN_DIR)/1_floorplan.odb: $(JOIN_DIR)/synth.v flow/kmb_join/floorplan.tcl $(JOIN_COMMON) $(JOIN_SETTINGS)

@@ -1,4 +1,4 @@
-# Top level timing repair on the routed design, at one corner
+# Top level timing repair on the routed design, at one corner and mode
 
 source flow/common/setup.tcl
 source flow/common/report_placed.tcl
@@ -22,16 +22,26 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/$::env(ECO_TO).spef
 read_spef $build_dir/$::env(ECO_TO).spef
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode eq "shift"} {
+  read_constraints $::env(SHIFT_SDC_FILE)
+} else {
+  read_constraints $::env(SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 
 # Repair the misses that the extracted wires show and route the changed
 # nets again. Setup keeps 10 ps in hand: sign-off's own extraction read
 # egress_tready into the output registers 3.3 ps worse than this one
 # (+2.1 ps here, -1.2 ps there) with a margin of 5.
-puts [format "$level: before repair at $corner, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+# In the shift mode only hold is repaired, since its setup slack is large.
+puts [format "$level: before repair at $corner in $mode, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
-repair_timing -setup_margin 10 -hold_margin 6
+if {$mode eq "shift"} {
+  repair_timing -hold -hold_margin 6
+} else {
+  repair_timing -setup_margin 10 -hold_margin 6
+}
 detailed_placement
 global_connect
 global_route -end_incremental
@@ -78,4 +88,4 @@ save_step $::env(ECO_TO)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/$::env(ECO_TO).spef
 read_spef $build_dir/$::env(ECO_TO).spef
-puts [format "$level: after repair at $corner, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts [format "$level: after repair at $corner in $mode, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

@@ -217,10 +217,17 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_cts.odb flow/kmb_top/global_route.
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/kmb_top/route.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),5_2_route,$(top_env) $(PNR_RUN) flow/kmb_top/route.tcl)
 
+# egress_tready's port buffer beside its pin, where it stands farther
+# than this many um from it
+TOP_READY_BUFFER_REACH ?= 10
+$(TOP_DIR)/5_2_ready_buffer.odb: $(TOP_DIR)/5_2_route.odb flow/kmb_top/ready_buffer.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_2_ready_buffer,$(top_env) READY_FROM=5_2_route READY_TO=5_2_ready_buffer \
+	  READY_BUFFER_REACH=$(TOP_READY_BUFFER_REACH) $(PNR_RUN) flow/kmb_top/ready_buffer.tcl)
+
 # Timing repair on the routed database: setup at SS, hold at FF, and
 # setup at SS once more for what the hold buffers took
-$(TOP_DIR)/5_3_eco_slow.odb: $(TOP_DIR)/5_2_route.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
-	$(call timed,$(TOP_DIR),5_3_eco_slow,$(top_env) ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_slow \
+$(TOP_DIR)/5_3_eco_slow.odb: $(TOP_DIR)/5_2_ready_buffer.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_3_eco_slow,$(top_env) ECO_CORNER=slow ECO_FROM=5_2_ready_buffer ECO_TO=5_3_eco_slow \
 	  $(PNR_RUN) flow/kmb_top/eco.tcl)
 $(TOP_DIR)/5_4_eco_fast.odb: $(TOP_DIR)/5_3_eco_slow.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),5_4_eco_fast,$(top_env) ECO_CORNER=fast ECO_FROM=5_3_eco_slow ECO_TO=5_4_eco_fast \
@@ -254,9 +261,17 @@ $(TOP_DIR)/5_9_centre_strap.odb: $(TOP_DIR)/5_8_port_clocks.odb flow/kmb_top/cen
 	$(call timed,$(TOP_DIR),5_9_centre_strap,$(top_env) STRAP_FROM=5_8_port_clocks STRAP_TO=5_9_centre_strap \
 	  $(PNR_RUN) flow/kmb_top/centre_strap.tcl)
 
+# Hold repair in the shift mode at FF. No earlier stage times that mode,
+# and core_rst_n reached the reset synchronizer's clearing flops 22.6 ps
+# inside their removal window there, because those flops sit on a late
+# leaf (the functional mode takes no hold check from the port).
+$(TOP_DIR)/5_10_eco_shift.odb: $(TOP_DIR)/5_9_centre_strap.odb flow/kmb_top/eco.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_10_eco_shift,$(top_env) ECO_CORNER=fast ECO_MODE=shift ECO_FROM=5_9_centre_strap \
+	  ECO_TO=5_10_eco_shift $(PNR_RUN) flow/kmb_top/eco.tcl)
+
 # Final database, DEF and netlist, from the routed database or from the
 # repair on it (TOP_FINAL_FROM = 5_2_route)
-TOP_FINAL_FROM ?= 5_9_centre_strap
+TOP_FINAL_FROM ?= 5_10_eco_shift
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/kmb_top/final.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),6_final,$(top_env) FINAL_FROM=$(TOP_FINAL_FROM) $(PNR_RUN) flow/kmb_top/final.tcl)
 

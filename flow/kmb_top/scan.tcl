@@ -160,8 +160,11 @@ set regs_flop [ungated_flop $block u_regs. fabric_clk]
 set ingest_flop [ungated_flop $block u_front.u_ingest. core_clk]
 set anchors [list $regs_flop $ingest_flop]
 set clusters [expr {[llength $columns] * $rows + [llength $strip_points] + [llength $anchors]}]
-# Aim at 2.5% of the area after repair, which adds about a fifth
-set target [expr {0.025 * 1.2 * [standard_cell_area]}]
+# Aim at 2.5% of the placed area, which repair makes about a tenth larger
+# than this one. The placed and the routed checks both hold the spares to
+# 2 to 3%, and routing adds another tenth, so the placed share is the
+# higher of the two.
+set target [expr {0.025 * 1.1 * [standard_cell_area]}]
 set copies [expr {max(1, int(round($target / ($clusters * [spare_cluster_area]))))}]
 set anchor_extra [expr {max(0, 4 - 2 * $copies)}]
 puts [format "spares: %d clusters of %d copies for a target of %.1f um2" $clusters $copies $target]
