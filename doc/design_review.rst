@@ -1,7 +1,7 @@
 Frostline-KMB design review
 ===========================
 
-Before design work began, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Duplicate reports were merged into twelve findings, R1 to R12. Eleven were fixed in the plan, and one (R12) is not a fault. A second review of the revised plan gave five more cases, C1 to C5, which are all fixed.
+Before design work began, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Duplicate reports were merged into twelve findings, R1 to R12. Eleven were fixed in the plan, and one (R12) is not a fault. A second review of the revised plan gave five more cases, C1 to C5, which are all fixed. Four defects of Release 1.0, D1 to D4, were found at its ports and in its constraints after its sign-off, and are fixed in the design that followed it.
 
 For each finding you can find the testbench run (by its ``+test`` name), the sign-off check or the flow stage that covers it. Their results are recorded with the runs, not here.
 
@@ -45,7 +45,7 @@ First review
    * - R6
      - With ``egress_tready`` registered at the pin, a beat taken at one edge is still on the pins in the next cycle and is taken twice, or the slice drops ``tvalid`` every other cycle and the rate halves to 7,680 cycles a chunk.
      - High
-     - A full-rate slice whose output register is clocked through a gate enabled by ``egress_tready`` or not ``tvalid``, within 909 - 591 - 27 = 291 ps, with the egress pins grouped around ``egress_tready`` (Frostline-KMB plan, section The egress ready path).
+     - A full-rate slice whose output registers load on data-path enables of ``egress_tready`` or not ``tvalid``, in ten groups of 32 bits with a copy of the occupancy each, within 909 - 591 - 27 = 291 ps, with the egress pins grouped around ``egress_tready`` (Frostline-KMB plan, section The egress ready path).
      - ``toggle`` (``egress_tready`` toggling every cycle in both phases), sign-off check ``slack`` at the top after the route stage
    * - R7
      - The FIFO write pointer is clocked through a gate enabled by a push. Push is low during reset, so the pointer never sees an edge, keeps its power-up value, and ``egress_tvalid`` rises before any chunk.
@@ -116,8 +116,46 @@ Second review
      - Revision B's script takes flops only from clusters on an ungated leaf of their clock (``clknet_leaf_49_core_clk`` and ``clknet_leaf_2_fabric_clk``), and its ``core_reset`` and ``fabric_reset`` runs pass
      - Fixed
    * - C5
-     - An evenly spread chunk after a wall. Partition 0 ends the wall with 259 beats waiting, which leave early in the 768-cycle broadcast, egress then idles for 509 cycles, and the 3,840 beats follow, so one interval is 4,349 cycles although alternating chunks average about 3,700.
+     - An evenly spread chunk after a wall of constant x. Partition 0 ends the wall with only compaction's few beats waiting, so the next broadcast starts about when the wall's ``tlast`` leaves, egress idles through the whole broadcast of about 790 cycles, and the 3,840 beats follow. One interval is then about 4,630 cycles (4,628 in the ``workload`` run), although the run's alternation of a wall of constant x, an evenly spread chunk and a wall of constant y averages 3,636.
      - Medium
      - ``chunk_cycles`` is the largest average interval over stretches of each shape and of alternating shapes. The longest single interval is printed for information only.
      - ``workload``
+     - Fixed
+
+Defects of Release 1.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - With ``CTRL.halt`` set and a chunk offered, a core reset of 6 cycles opens ``ingest_tready`` for one cycle after the core leaves reset, and the chunk is taken. The halt synchronizer was reset with the core and read 0 for two cycles.
+     - High
+     - The halt synchronizer has no reset, so it follows ``CTRL.halt`` through the core reset.
+     - ``halt_core_reset``
+     - Fixed
+   * - D2
+     - 40 empty chunks behind ``egress_tready`` held low. Each pulsed ``join_done`` at once, so their end beats overran compaction's 30 beats, 8 chunks left and egress hung.
+     - High
+     - An empty chunk's ``join_done`` waits until compaction's hold is low, as a chunk with entries already does in the window. Ingest then pushes back after 22 chunks.
+     - ``empty_stall``
+     - Fixed
+   * - D3
+     - Chunk ends 4 core cycles apart were counted about every 7.5 fabric cycles by a four-phase handshake, and counts past 15 pending were dropped. Resets of either domain lost counts or counted them into a cleared register file, and ``STATUS.busy`` fell once 17 chunks were held.
+     - High
+     - A 16-bit completion count in Gray code crosses through a synchronizer without reset. The fabric adds the difference each cycle, holds its last count through a fabric reset, and restarts from the count while the core's reset flag is up. The held-chunk count has 6 bits.
+     - ``chunk_count``, sign-off check ``crossings``
+     - Fixed
+   * - D4
+     - ``scan_en`` was held at 1 in the top's shift mode and at 0 in functional sign-off, so no run timed its change between shift and capture.
+     - Medium
+     - The shift mode leaves ``scan_en`` free with half of the shift period against each clock.
+     - Sign-off check ``slack`` in the ``shift`` mode at the top
      - Fixed

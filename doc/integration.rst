@@ -42,12 +42,14 @@ Port budgets count from the mean clock arrival at the block's own port registers
 Resets
 ------
 
-``core_rst_n`` may be asserted and released at any time. The block synchronizes it, enters reset at the second ``core_clk`` edge after the fall and leaves it at the fourth edge after the rise. ``fabric_rst_n`` must be asserted and released synchronously to ``fabric_clk``, as AHB-Lite requires. A transfer in the first fabric cycle after its release is taken normally.
+``core_rst_n`` may be asserted and released at any time. The block synchronizes it, enters reset at the second ``core_clk`` edge after the fall and leaves it at the fourth edge after the rise, or the fifth when the rise falls within the synchronizer's capture window of an edge. ``fabric_rst_n`` must be asserted and released synchronously to ``fabric_clk``, as AHB-Lite requires. A transfer in the first fabric cycle after its release is taken normally.
 
 Each reset can be used alone:
 
 - A core reset alone drops every chunk in the block and keeps the register file. ``ingest_tready`` and ``egress_tvalid`` are low from the second edge after ``core_rst_n`` falls until the core leaves reset.
 - A fabric reset alone clears the register file and ``irq``. The core finishes the chunks it holds, and chunks that end during the reset are counted once it ends.
+
+At power-up, assert ``core_rst_n`` with both clocks running, and release ``fabric_rst_n`` no earlier than 8 fabric cycles after the core logic enters reset, so that ``CHUNKS`` starts from the core's count.
 
 The Frostline-KMB interface, sections Core reset and Fabric reset, gives the exact behaviour and what each register reads while the other domain is in reset.
 
@@ -57,7 +59,7 @@ After a core reset
 The chunk interrupted by a core reset is lost, and both stream partners must abandon it (Frostline-KMB interface, section Core reset):
 
 - The first ingest beat accepted after the reset starts a new chunk with arrival index 0. If the source goes on sending the rest of the interrupted chunk, the block takes those beats as a new chunk. The source must therefore restart at the first voxel of a chunk.
-- Pairs that left ``egress_*`` after the last ``tlast`` before the reset are never followed by their ``tlast``. The consumer must discard them. The first egress beat after the reset belongs to the first chunk ingested after it.
+- Pairs that left ``egress_*`` after the last ``tlast`` before the reset are never followed by their ``tlast``. The consumer must discard them. The first egress beat after the reset belongs to the first chunk ingested after it. Nothing at the egress port marks a core reset. The consumer must learn of each core reset from the SoC, for example by sharing ``core_rst_n``.
 
 Software should not expect ``CHUNKS`` and ``STATUS.done`` to count a chunk whose ``tlast`` left within 16 core cycles of a core reset.
 
@@ -253,7 +255,7 @@ Scan
      - 16 each
      - Chains 0 to 14 hold core-domain flops, chain 15 the fabric-domain flops.
 
-In the ``shift`` mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and both reset ports are held high. In functional operation ``scan_en`` and ``test_mode`` must be low. Chain 15 is much shorter than the others, because the fabric domain holds only the register file. The chain lengths of each build are in its scan report.
+In the ``shift`` mode both clocks run at 100 MHz, ``test_mode`` is high, and both reset ports are held high. ``scan_en`` is high while the chains shift, and its change between shift and capture is timed with half of the shift period. In functional operation ``scan_en`` and ``test_mode`` must be low. Chain 15 is much shorter than the others, because the fabric domain holds only the register file. The chain lengths of each build are in its scan report.
 
 Hand-off views
 --------------
@@ -346,7 +348,7 @@ A plain file is written by the timer (``write_sdc``) in a session that reads the
 
 - The clocks, their uncertainty (27 ps setup, 8 ps hold) and propagated clocks.
 - The derates (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAM's cells).
-- Case analysis. At the top, ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift``. At the partition they are held at 1 in ``shift``, and ``func`` holds neither, because the partition times its scan ports at the functional clock as its layout does.
+- Case analysis. At the top, ``scan_en`` and ``test_mode`` are held at 0 in ``func``, and ``test_mode`` at 1 in ``shift``, where ``scan_en`` has an input delay of half the period against each clock instead. At the partition they are held at 1 in ``shift``, and ``func`` holds neither, because the partition times its scan ports at the functional clock as its layout does.
 - Port delays with ``-reference_pin``: the budget counts from the clock arrival at one named register, the register whose larger distance from the mean arrival, over the slow and the fast corner, is the smallest. The registers are named in the summary that ``make handoff`` collects beside each plain file (``kmb_top_func_contents.txt`` and so on), with the count of each kind of constraint. ``core_rst_n`` alone has a plain delay of 0 at its pin, because its bound ignores clock latency.
 - The exceptions, each under the comment that gives its reason in the level's own constraints, with that file's name and line.
 - The loads (5 fF) and driving cells (``BUFx4_ASAP7_75t_L``). The driving cell names no library, so that it binds to the cells of whichever corner you load.

@@ -28,23 +28,25 @@ Clocks and resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` passes through a reset synchronizer. The core logic enters reset at the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the fourth rising edge after ``core_rst_n`` rises. While ``test_mode`` is high the synchronizer is bypassed and ``core_rst_n`` acts directly as a synchronous reset.
+``core_rst_n`` passes through a reset synchronizer. The core logic enters reset at the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and leaves it at the fourth rising edge after ``core_rst_n`` rises, or the fifth when the rise falls within the synchronizer's capture window of an edge. While ``test_mode`` is high the synchronizer is bypassed and ``core_rst_n`` acts directly as a synchronous reset.
 
-While the core logic is in reset, ``ingest_tready`` and ``egress_tvalid`` are low. Both change only just after a rising edge of ``core_clk``, never in the middle of a cycle. A beat accepted on ``ingest_*`` before the core logic enters reset belongs to the chunk that the reset drops.
+While the core logic is in reset, ``ingest_tready`` and ``egress_tvalid`` are low. Both change only just after a rising edge of ``core_clk``, never in the middle of a cycle. A beat accepted on ``ingest_*`` before the core logic enters reset belongs to the chunk that the reset drops. While the core logic is in reset, the source may withdraw a beat that was not taken.
 
 A core reset alone drops every chunk in flight, in the sorter, in the partitions and in the egress queues. You (the stream source and the stream consumer) must abandon the interrupted chunk:
 
 - The first ingest beat accepted after the reset starts a new chunk, with arrival index 0. Beats of the interrupted chunk that the source sends after the reset are taken as a new chunk.
 - Pairs of the interrupted chunk that left on ``egress_*`` before the reset are never followed by a ``tlast`` beat. The consumer must discard them. The first egress beat after the reset belongs to the first chunk ingested after the reset.
 
-The register file keeps its values through a core reset. ``STATUS.busy`` and ``STATUS.halted`` read 0 from at most four fabric cycles after the core logic enters reset, until the core leaves it. A chunk whose ``tlast`` beat leaves ``egress_*`` fewer than 16 core cycles before the core logic enters reset may be missing from ``CHUNKS`` and ``STATUS.done``.
+The register file keeps its values through a core reset. ``CTRL.halt`` acts on the core through the reset, so while it is set ``ingest_tready`` stays low after the reset too. ``STATUS.busy`` and ``STATUS.halted`` read 0 from at most four fabric cycles after the core logic enters reset, until the core leaves it. A chunk whose ``tlast`` beat leaves ``egress_*`` fewer than 16 core cycles before the core logic enters reset may be missing from ``CHUNKS`` and ``STATUS.done``.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``fabric_rst_n`` is the synchronous reset of every fabric-domain register. While it is low, every register reads its reset value, ``irq`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase falls in the first ``fabric_clk`` cycle after ``fabric_rst_n`` rises is taken normally.
+``fabric_rst_n`` is the synchronous reset of every fabric-domain register. From the first rising edge of ``fabric_clk`` at which it is low, every register reads its reset value, ``irq`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase falls in the first ``fabric_clk`` cycle after ``fabric_rst_n`` rises is taken normally.
 
-A fabric reset alone clears the register file and the interrupt. The core goes on: it finishes every chunk that it holds, and ``CTRL.halt`` reads 0 on the core side within four core cycles. A chunk that ends while the fabric domain is in reset is counted in ``CHUNKS`` and sets ``STATUS.done`` once the reset ends, within 16 fabric cycles.
+A fabric reset alone clears the register file and the interrupt. The core goes on: it finishes every chunk that it holds, and ``CTRL.halt`` reads 0 on the core side within four core cycles. A chunk that ends while the fabric domain is in reset is counted in ``CHUNKS`` and sets ``STATUS.done`` once the reset ends, within 16 fabric cycles. A chunk whose ``tlast`` beat leaves egress fewer than 16 fabric cycles before ``fabric_rst_n`` falls is counted either before the reset, which clears it, or after the reset.
+
+The fabric domain takes the core's count of completed chunks as its new start while the core logic is in reset, and for 12 core cycles after. If the core logic enters reset while ``fabric_rst_n`` is low, the chunks that ended earlier in that fabric reset are therefore not counted. At power-up, assert ``core_rst_n`` with both clocks running, and release ``fabric_rst_n`` no earlier than 8 fabric cycles after the core logic enters reset. Otherwise ``CHUNKS`` and ``STATUS.done`` can count chunks that never ended.
 
 Ingest stream
 -------------
@@ -97,7 +99,7 @@ A chunk with no coordinates (a single beat with ``tlast`` high and no lane quali
 
 Coordinates within a chunk are expected to be distinct. A chunk with a repeated coordinate is processed without hanging, and the pairs that it produces are defined below under `Repeated coordinates`_.
 
-``ingest_tready`` is low while the core logic is in reset, while the sorter cannot take the beat, and between chunks while ``CTRL.halt`` is set. At full rate one beat is accepted every cycle. The sorter takes one chunk every 3,072 cycles, so ``ingest_tready`` can be low for part of each chunk period.
+``ingest_tready`` is low while the core logic is in reset, while the sorter cannot take the beat, while the chunks held in the block leave no room for another, and between chunks while ``CTRL.halt`` is set. At full rate one beat is accepted every cycle. At full rate the sorter takes a chunk of n voxels about every n + 100 cycles, and a full chunk at most every 3,200 cycles, so ``ingest_tready`` can be low for part of each chunk period.
 
 Egress stream
 -------------
@@ -192,12 +194,12 @@ The top sorts a chunk's entries by key, and entries with equal keys by arrival i
 The join
 ~~~~~~~~
 
-For each of its offsets ``d``, a partition walks two windows of ``W`` entries (``W`` is ``JOIN_LANES``) along the sorted list. The stream window holds entries ``s`` to ``s+W-1`` of the sorted list with ``d`` added: each stream entry carries the shifted key ``key + dx*8192 + dy*64 + dz`` (an integer that may fall outside 0 to 2^20-1) and an edge flag, set when ``x+dx``, ``y+dy`` or ``z+dz`` leaves the tile. The list window holds entries ``l`` to ``l+W-1`` with their own keys. A position at or past the chunk length ``n`` holds an end marker that compares greater than every key.
+For each of its offsets ``d``, a partition walks two windows of ``W`` entries (``W`` is ``JOIN_LANES``) along the sorted list. The stream window holds entries ``s`` to ``s+W-1`` of the sorted list with ``d`` added: each stream entry carries the shifted key ``key + dx*8192 + dy*64 + dz`` (an integer that may fall outside 0 to 2^20-1) and an edge flag, set when ``x+dx``, ``y+dy`` or ``z+dz`` leaves the tile. An entry with the edge flag stays in the window and counts in the advance. It drops out of the matches only. The list window holds entries ``l`` to ``l+W-1`` with their own keys. A position at or past the chunk length ``n`` holds an end marker that compares greater than every key.
 
 Starting with ``s = l = 0``, and while ``s < n`` and ``l < n``, each step does the following:
 
 1. Matches: for every stream lane ``i`` that holds an entry without the edge flag, the lowest list lane ``j`` whose key equals the stream lane's shifted key (if any) gives a match. The stream entry is voxel ``o``, the list entry is voxel ``i = o + d``, and both pairs of the relation are emitted.
-2. Advance: let ``maxS`` and ``maxL`` be the keys in the last lane of each window. The list advances by the number of list lanes whose key is at most ``maxS``. The stream advances by ``W`` when its last lane's key is less than ``maxL``, and otherwise by the number of stream lanes whose key is less than ``maxL``. Revision B: the stream advances by ``W`` when its last lane's key is less than or equal to ``maxL``.
+2. Advance: let ``maxS`` and ``maxL`` be the keys in the last lane of each window. The list advances by the number of list lanes whose key is at most ``maxS``. The stream advances by ``W`` when its last lane's key is less than ``maxL``, and otherwise by the number of stream lanes whose key is less than ``maxL``. Revision B: the stream advances by ``W`` when its last lane's key is less than or equal to ``maxL``. With equal maxima, revision A therefore moves the list window by ``W`` and the stream window only past its entries below ``maxL``. Revision B moves both by ``W``.
 
 Every step advances at least one window by ``W`` entries, so an offset takes at most ``2n/W`` steps.
 
@@ -248,10 +250,10 @@ The register file is an AHB-Lite slave in the ``fabric_clk`` domain, with no wai
      - Always low (OKAY).
    * - ``ahb_hrdata``
      - 32
-     - Read data, in the data phase.
+     - Read data, in the data phase, of the register as it stands in that cycle, that is, after the edge that takes the address phase.
    * - ``irq``
      - 1
-     - Level interrupt, driven from a flip-flop: ``STATUS.done & CTRL.done_irq_en``, and in revision B also ``STATUS.overflow``.
+     - Level interrupt: ``STATUS.done & CTRL.done_irq_en``, and in revision B also ``STATUS.overflow``, from a flip-flop that changes in the same cycle as the status bits and ``CTRL.done_irq_en``.
 
 Register map:
 
@@ -324,6 +326,12 @@ Register map:
      - RO
      - 0
      - Number of chunks whose ``tlast`` beat has left egress since the fabric reset, modulo 2^16.
+   * -
+     -
+     - 31:16
+     - RO
+     - 0
+     -
    * - other
      -
      - 31:0
@@ -336,9 +344,9 @@ Where requests meet
 
 - A read in the cycle after a write to the same register returns the written value.
 - A write of one to ``STATUS.done`` in the same cycle as a new chunk completion leaves the bit set. The same holds for ``STATUS.overflow`` in revision B.
-- ``STATUS.busy`` and ``STATUS.halted`` pass through two-stage synchronizers, so they lag the core by two to three fabric cycles.
+- ``STATUS.busy`` and ``STATUS.halted`` pass through two-stage synchronizers, so they lag the core by two to three fabric cycles. Both read 0 in the first two fabric cycles after ``fabric_rst_n`` rises, while their synchronizers refill.
 - A change of ``CTRL.halt`` reaches the core within four core cycles. A chunk whose first beat is accepted in that time is taken to its end.
-- ``CHUNKS`` and ``STATUS.done`` follow each ``tlast`` beat within 16 fabric cycles. Chunk completions closer together than that are all counted.
+- ``CHUNKS`` and ``STATUS.done`` follow each ``tlast`` beat within 16 fabric cycles. Chunk completions closer together than that are all counted, in one step when several arrive in the same fabric cycle.
 
 Overflow status in revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +355,7 @@ An overlong chunk raises a request in the core, which crosses into the fabric do
 
 - ``STATUS.overflow`` is set within 8 fabric cycles after ingest accepts the first beat that carries a voxel past the 3,072nd. A chunk of 3,073 voxels, with a single such voxel, sets it.
 - The bit is held set while the request is up. The request stays up while ingest accepts such beats in consecutive core cycles, so a write of one then leaves the bit set. It ends at most 12 fabric cycles after the chunk's last such beat, or after the core logic enters reset. A write of one before then may leave the bit set, and a write of one after it clears the bit. Clear it once ``STATUS.done`` shows that the chunk has completed.
-- ``irq`` is ``STATUS.done & CTRL.done_irq_en | STATUS.overflow``, from a flip-flop that changes in the same cycle as the status bits. ``CTRL.done_irq_en`` does not mask the overflow.
+- ``irq`` is ``STATUS.done & CTRL.done_irq_en | STATUS.overflow``, from a flip-flop that changes in the same cycle as the status bits and ``CTRL.done_irq_en``. ``CTRL.done_irq_en`` does not mask the overflow.
 - A core reset alone leaves ``STATUS.overflow`` as it is and sets nothing. An overlong beat accepted fewer than 8 core cycles before the core logic enters reset may be lost.
 - A fabric reset alone clears ``STATUS.overflow`` and ``irq``, and the handshake runs on through it. An overflow whose request is still up when ``fabric_rst_n`` rises sets the bit again, within 4 fabric cycles.
 
@@ -373,7 +381,7 @@ Scan
      - 16
      - Chain outputs. Chains 0 to 14 hold core-domain flip-flops, chain 15 the fabric-domain ones.
 
-In the ``shift`` mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high, and both reset ports are held high.
+In the ``shift`` mode both clocks run at 100 MHz, ``test_mode`` is high, and both reset ports are held high. ``scan_en`` is high while the chains shift and may change between shift and capture, with half of the shift period for its path.
 
 Partition ports
 ---------------

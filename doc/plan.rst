@@ -46,7 +46,7 @@ Top-level units, all in the core clock domain except the register file:
    * - ``kmb_egress``
      - Register slices beside the partitions, the arbiter, and the full-rate output slice at the east pins (``kmb_egress_slice``).
    * - ``kmb_status``
-     - Core-side busy and halted levels, and the chunk completion handshake.
+     - Core-side busy and halted levels, the Gray-coded count of completed chunks and the reset flag for the fabric.
    * - ``kmb_regs``
      - AHB-Lite register file in the fabric clock domain, with no wait states.
    * - ``kmb_reset_sync``, ``kmb_sync``
@@ -64,7 +64,7 @@ Partition units, all in the core clock domain:
    * - ``kmb_join_list``
      - Writes each broadcast row into both list copies (three SRAMs each, 256 rows of twelve entries).
    * - ``kmb_join_ctrl``
-     - Picks the partition's offsets from ``part_index`` and runs them in turn.
+     - Picks the partition's offsets from ``part_index`` and runs them in turn. An empty chunk ends at once, or as soon as compaction has room for its end beat.
    * - ``kmb_join_stream``
      - Reads the stream copy and adds the offset to each key, marking entries that leave the tile.
    * - ``kmb_join_window``
@@ -124,7 +124,9 @@ A full chunk is 3,072 voxels. The specification's goal is one chunk every 4,096 
 Front-end period
 ~~~~~~~~~~~~~~~~
 
-At four coordinates a beat, ingest takes 3,072 / 4 = 768 cycles. Each merge pass moves 3,072 entries at four a cycle, also 768 cycles, and the fourth pass is the broadcast. Because the next chunk's ingest into bank A overlaps the fourth pass, the top sorts one chunk every 4 x 768 = 3,072 cycles.
+At four coordinates a beat, ingest takes 3,072 / 4 = 768 cycles. Each of the four merge passes reads 768 words of four entries, and the fourth pass streams into the broadcast. The next chunk's ingest into bank A overlaps the fourth pass.
+
+Each pass also adds the merge's own latency. A pass spends one cycle clearing the run readers and four reads on the runs' end markers. Its first block leaves the merge tree about 20 cycles after the clear, because a read passes the request register, the SRAM and the return register, and each of the two merge levels needs two blocks on an input before it steps. When the reads end, the blocks still held in the run and leaf FIFOs take up to 26 cycles to leave, and the state machine needs one or two cycles before the next pass. The top therefore sorts a chunk of n voxels about every n + 100 cycles, and a full chunk at most every 3,200 cycles. Ingest and the sorting network need 786 cycles from the release of bank A to the sorted chunk, which fits within the fourth pass. The front-end unit testbench (``tests/unit/front_run.sh``) measures 3,172 cycles between full chunks at full rate (``FIGURE front_chunk_cycles``, commit fa8044f) and fails above 3,200.
 
 Partition period
 ~~~~~~~~~~~~~~~~
@@ -142,32 +144,52 @@ A partition receives the chunk in the 768 cycles of the broadcast. Its join then
    * - 12
      - 2,048
      - 1,536
-     - 2,816
-     - 3,072
+     - 2,873
+     - 3,200
    * - 11
      - 2,235
      - 1,676
-     - 3,003
-     - 3,072
+     - 3,060
+     - 3,200
    * - 10
      - 2,458
      - 1,844
-     - 3,226
-     - 3,226
+     - 3,283
+     - 3,283
 
-The last column is 768 + max(2,304, 24,576/W). After a broadcast the top runs its first three passes (2,304 cycles) while the partitions join, and the next broadcast waits for both. Above W = 12 the bound stops improving, because a list copy delivers one row of twelve entries a cycle, so a wider window cannot retire more than twelve list entries a cycle. Below W = 10 the partition's broadcast and join rise toward the egress time below (768 + 3,072 = 3,840 at W = 8) and leave no room for the stalls that egress imposes, so the period approaches 4,096.
+The fourth column is 825 + 24,576/W: the broadcast pass (at most 800 cycles), the join, and about 25 cycles of the partition's own (three from the last row to the first offset, four for each offset, and three from the end of the last offset through ``stat_join_done`` to the next broadcast). The last column is max(3,200, 825 + 24,576/W). After a broadcast the top runs the next chunk's first three passes while the partitions join, and the next broadcast waits for both. Above W = 12 the bound stops improving, because a list copy delivers one row of twelve entries a cycle, so a wider window cannot retire more than twelve list entries a cycle. Below W = 10 the partition's broadcast and join rise toward the egress time below (825 + 3,072 = 3,897 at W = 8) and leave no room for the stalls that egress imposes, so the period approaches 4,096.
 
 Egress period
 ~~~~~~~~~~~~~
 
-At ten neighbours per voxel a chunk gives 30,720 pairs, which is 3,840 full beats, one a cycle. Egress therefore sets the period. The partitions run ahead and stall on full FIFOs, and each partition holds at most 256 beats in its SRAMs and three in its output stage, 259 in all. When the last join ends, the four partitions together still hold a backlog, and egress drains it during the next 768-cycle broadcast. With neighbours spread evenly, the period is 3,840 beats plus the partial last beats of each partition and a few cycles at the chunk boundary, about 3,850 cycles. The margin is (4,096 - 3,850) / 4,096, or 6%. At W = 10 the join of partition 0 (2,458 cycles) outlasts the top's first three passes, so the next broadcast starts later and egress can run dry near the end of a chunk. The period then rises a little, which is why 10 is the lower end of the range.
+At ten neighbours per voxel a chunk gives 30,720 pairs, which is 3,840 full beats, one a cycle. Egress therefore sets the period. When the pairs are spread over several partitions, each join produces beats faster than its partition's share of egress, so the partitions run ahead and stall on full FIFOs. Each partition holds at most 256 beats in its SRAMs and three in its output stage, 259 in all. When the last join ends, the four partitions together still hold a backlog, and egress drains it during the next 768-cycle broadcast. With neighbours spread evenly, the period is 3,840 beats plus the partial last beats of each partition and a few cycles at the chunk boundary, about 3,850 cycles. The margin is (4,096 - 3,850) / 4,096, or 6%. At W = 10 the join of partition 0 (2,458 cycles) outlasts the top's first three passes, so the next broadcast starts later and egress can run dry near the end of a chunk. The period then rises a little, which is why 10 is the lower end of the range.
 
 Walls
 ~~~~~
 
 Neighbours need not spread evenly over the offsets. A wall of constant x (x = 50, y from 0 to 63, z from 0 to 47, 3,072 voxels) has only in-plane neighbours. Its 64 x 47 + 63 x 48 + 2 x 63 x 47 = 11,954 neighbour relations give 23,908 pairs, or 2,989 beats, and all of them fall in partition 0, which holds the four offsets with dx = 0. The output stage lets that one partition send a beat every cycle, because beats that compaction places directly in the output stage never touch the SRAMs. A wall of constant y of the same size (y = 50, x from 0 to 63, z from 0 to 47) splits its pairs between partition 0 (the z neighbours, 752 beats) and partition 2 (the offsets (1,0,dz), 2,237 beats).
 
-A wall fills partition 0's FIFO, so the join ends with about 259 beats still waiting. They leave in the first 259 cycles of the next broadcast, and egress then has nothing to send for the remaining 509 cycles. Walls back to back come every 768 + 2,989 - 259 = 3,498 cycles. An evenly spread chunk after a wall takes 509 + 3,840 = 4,349 cycles from the wall's ``tlast`` to its own. The wall itself, after an evenly spread chunk, takes only about 3,000 cycles, because its 2,989 beats start as soon as the previous backlog has drained. Alternating chunks therefore average about 3,700 cycles.
+Compaction sends at most one beat a cycle, the rate at which egress takes them, so a partition that holds all of a chunk's pairs never runs ahead of egress. During a wall of constant x, partition 0's beats pass through its output stage, and its FIFO SRAMs hold only beats left from the chunk before. The join therefore ends with only compaction's few beats waiting, the next broadcast starts about when the wall's ``tlast`` leaves, and egress has nothing to send for the whole broadcast of about 790 cycles. Walls of constant x back to back come about every 790 + 2,989 = 3,780 cycles. An evenly spread chunk after such a wall takes about 790 + 3,840 = 4,630 cycles from the wall's ``tlast`` to its own. A wall after an evenly spread chunk takes only about 3,000 cycles, because its beats start as soon as the spread chunk's backlog has drained. Walls of constant x alternating with evenly spread chunks therefore average about (4,630 + 2,990) / 2 = 3,810 cycles. A wall of constant y shares egress between partitions 0 and 2, which run ahead and fill their FIFOs as with an evenly spread chunk.
+
+The sustained workload run (``+test=workload``, W = 12, commit fa8044f) gives these intervals between ``tlast`` beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Cycles
+   * - Wall of constant x after a wall of constant x
+     - 3,774
+   * - Evenly spread chunk after a wall of constant x
+     - 4,628
+   * - Wall after an evenly spread chunk
+     - 2,992
+   * - Wall of constant y after a wall of constant y
+     - 3,284
+   * - Wall of constant x, evenly spread chunk and wall of constant y, average
+     - 3,636
+   * - Evenly spread chunks, average (``chunk_cycles``)
+     - 3,842
 
 Measuring the period
 ~~~~~~~~~~~~~~~~~~~~
@@ -208,7 +230,7 @@ Setup is timed at SS, 0.63 V, 100 C with 5% on-chip variation, and hold at both 
      - ``scan_en`` and ``test_mode`` low
    * - ``shift``
      - Both clock ports at 10 ns (100 MHz)
-     - ``scan_en`` and ``test_mode`` high, both reset ports high
+     - ``test_mode`` high, both reset ports high. At the top ``scan_en`` is free with half of the period for its path to both domains, so its change between shift and capture is timed. The partition holds it high, and its functional mode times its ``scan_en`` pin.
 
 Crossings
 ~~~~~~~~~
@@ -223,18 +245,25 @@ Every crossing goes through ``kmb_sync`` or ``kmb_reset_sync``, and no other pat
      - Scheme
    * - ``CTRL.halt``
      - Fabric to core
-     - Level, two-stage synchronizer
+     - Level, two-stage synchronizer without reset
    * - ``STATUS.busy``, ``STATUS.halted``
      - Core to fabric
      - Levels from core flops, two-stage synchronizer
-   * - Chunk completion
+   * - Chunk completions
      - Core to fabric
-     - Four-phase request and acknowledge, both through two-stage synchronizers, with a count of completions still to send in ``kmb_status``
+     - 16-bit count in Gray code from core flops, two-stage synchronizer without reset
+   * - Core reset flag
+     - Core to fabric
+     - Level from a core flop, two-stage synchronizer without reset
    * - ``core_rst_n``
      - Asynchronous to core
      - ``kmb_reset_sync``
 
-The acknowledge synchronizer in the core resets to 1, so after a core reset alone no new request starts until the fabric side is seen idle. Revision B adds one more four-phase crossing for the overflow event (see `Revision B`_).
+The halt synchronizer has no reset, so it follows ``CTRL.halt`` through a core reset and holds the ingest port closed from the first cycle after it. A reset value of 0 would open the port for a cycle after each core reset, and a reset value of 1 would show ``STATUS.halted`` for a few cycles after each one.
+
+``kmb_status`` counts completed chunks in a 16-bit binary counter and registers its Gray code, which changes in one bit a cycle. The fabric side decodes the synchronized code, adds the difference from the count it saw in the cycle before to ``CHUNKS``, and sets ``STATUS.done`` when the difference is not zero, so completions of any rate are counted within five fabric cycles. A fabric reset holds the count last seen, so chunks that end in the reset are counted once it ends. A core reset clears the counter four cycles after entry. The reset flag rises one cycle after entry, four cycles ahead of the clear, and falls twelve cycles after the release, and while the fabric sees it, it takes the count as its new start and counts nothing. The flag is therefore seen before the jump to zero arrives and until after it has crossed. Chunk completions cannot come in that time, because a chunk needs far longer than twelve cycles from ingest to egress.
+
+``STATUS.busy`` takes its level from a 6-bit count of held chunks. Behind a stalled egress, compaction's hold stops the next chunk once its buffer fills, and ingest pushes back after 22 chunks, empty or not (testbench run ``empty_stall``), well inside the count's range of 63. Revision B adds a four-phase crossing for the overflow event (see `Revision B`_).
 
 Resets
 ------
@@ -437,9 +466,9 @@ The egress ready path
 
 ``egress_tdata``, ``egress_tkeep``, ``egress_tlast`` and ``egress_tvalid`` come from the output slice's flops at the pins, and leave the block within 909 - 591 - 27 = 291 ps of the clock. ``egress_tready`` is not registered first, because a slice that registers the ready at the pin either takes a beat twice or runs at half rate. Instead it must steer the output slice within the same 291 ps.
 
-The output slice holds about 290 flops. Its main register is clocked through a gate whose enable is ``egress_tready`` or not ``tvalid`` (no beat held, or the held beat taken), ANDed with a beat waiting in the skid register or at the slice input. The ready pin therefore drives only that enable and the next-state logic of three state flops (``tvalid``, the skid register's valid and the upstream ready), a handful of loads instead of 290 flop enables. The egress pins are grouped around ``egress_tready`` on the east edge, and the gate and the state flops sit beside it.
+The output slice has no clock gate, because a gate checks its enable at its clock pin, earlier than its flops by the delay of its sub-tree. ``kmb_egress`` builds it (``kmb_egress_slice`` with ``GATED`` 0 and ``GROUP_BITS`` 32) from a 289-bit output register and a skid register of the same width, in ten groups of up to 32 bits. Each group has its own copy of the slice's two occupancy flops. A group's output register takes its load enable on the data path. The enable is ``egress_tready`` or not ``tvalid`` as the group's copy holds it, so the register loads whenever it is free. What it takes while the slice is empty is never shown as valid.
 
-Note that the gate's enable is checked at the gate's clock pin, which sees the clock earlier than the 290 flops by the delay of the gated sub-tree, while the budget counts from the flops. The port buffer, the enable logic, the gate's setup and that sub-tree delay all fit within the 291 ps, so the sub-tree behind the output gate must be kept short. The routed top's timing at the slow corner is the check.
+``egress_tready`` therefore drives ten enable trees of at most 32 flops each. It also drives the next-state logic of the slice's three state flops (``tvalid``, the skid register's valid and the upstream ready), of the twenty occupancy copies and of the flop that reports a completed chunk. The egress pins are grouped around ``egress_tready`` on the east edge, and the port buffer, the enable logic and the state flops sit beside it. The routed top's timing at the slow corner is the check.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -467,9 +496,13 @@ Spare cells
 
 Each level holds spare cells making up 2 to 3% of its standard-cell area, in clusters on a grid dense enough that no instance is more than 50 um from a cluster. On a square grid of pitch p the farthest point from a cluster is p/sqrt(2) away, so the pitch is at most about 70 um. A partition of 186 x 125 um then needs a grid of 3 x 2 clusters, and each 530 um column at the top needs eight clusters along its length. A cluster that would fall on a macro moves to the nearest free rows, and the 50 um rule is checked on the placed design. At the first estimate, 2 to 3% of a partition's 6,970 um2 is 140 to 210 um2, or about 23 to 35 um2 for each of six clusters. The cluster contents are scaled from the synthesized area of each level.
 
-A cluster holds scan flops, NAND2, NOR2, AOI21 and OAI21 gates, inverters, buffers, XOR2 gates, and tie-high and tie-low cells. Every spare input is tied, and every spare cell is dont_touch so that no optimization removes or resizes it. Spare flops hang on their domain's ungated clock tree, so that revision B can use them without touching the tree, except in the two strip clusters described below, whose flops have their clock pins tied low. The clusters near ``kmb_regs`` and ``kmb_ingest`` hold at least eight flops between them, at least four in each, for revision B's overflow crossing. They are placed beside flops on ungated leaf clock nets of their domain (fabric near ``kmb_regs``, core near ``kmb_ingest``). Each partition also has a cluster with a tie-high cell beside the window decode's tie-low cell.
+A cluster holds scan flops, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, OR2 and XOR2 gates, inverters, buffers, and tie-high and tie-low cells. Every spare input is tied low by a tie-low cell of its own cluster. Spare logic and tie cells are dont_touch, so that no optimization removes or resizes them. Spare flops are not dont_touch at either level, because a dont_touch flop stops the clock tree builder.
 
-At the top the clusters stand on three columns, west of the SRAMs, between the SRAMs and the partitions, and in the egress column, at most 60 um apart along each, and the flops of these clusters join the ungated core tree when it is built. The strips above and below the partition stack lie too far from those columns for the clock tree's buffers there, so each strip gets one more cluster at a third and at two thirds of the partitions' width, added on the routed design with its flops' clock pins tied low (``runs/top-closure.rst``).
+In the partition a spare flop's clock pin is tied low with its other inputs, so every spare flop is off the clock tree. A metal change that takes one connects its clock pin to an existing leaf net nearby.
+
+At the top, the flops of the column clusters and of the clusters near ``kmb_regs`` and ``kmb_ingest`` hang on leaves of their domain's ungated tree, so that revision B can use them without touching the tree. The exception is the four end-strip clusters described below, whose flops have their clock pins tied low as in the partition. The clusters near ``kmb_regs`` and ``kmb_ingest`` hold at least eight flops between them, at least four in each, for revision B's overflow crossing. They are placed beside flops on ungated leaf clock nets of their domain (fabric near ``kmb_regs``, core near ``kmb_ingest``).
+
+At the top the clusters stand on three columns, west of the SRAMs, between the SRAMs and the partitions, and in the egress column, at most 60 um apart along each, and the flops of these clusters join the ungated core tree when it is built. The strips above and below the partition stack lie too far from those columns for the clock tree's buffers there, so each strip gets two more clusters, at a third and at two thirds of the partitions' width, added on the routed design with their flops' clock pins tied low (``runs/top-closure.rst``).
 
 Revision B
 ----------
@@ -504,7 +537,7 @@ No cell is added, moved, resized or swapped, and the placement, the clock tree a
 Revision B as built
 ~~~~~~~~~~~~~~~~~~~
 
-The RTL of revision B is revision A's with the patch ``eco/revb.patch``, which make applies to a copy under ``build/revb/rtl``. The patch changes five files. ``kmb_revb_tie`` holds a tie-high cell, ``kmb_status`` adds the core request flop, ``kmb_regs`` adds the sticky bit, its read and its term in ``irq``, ``kmb_top`` adds the two synchronizers, and ``kmb_sync`` gains a parameter that leaves out the reset. The synchronizer stages and the acknowledge flop of the overflow crossing have no reset, because the spare scan flops have none, and no gate is spent to add one. They run on through a reset of either domain, which is safe because their sources are reset and settle within two cycles.
+The RTL of revision B is revision A's with the patch ``eco/revb.patch``, which make applies to a copy under ``build/revb/rtl``. The patch changes four files. ``kmb_revb_tie`` holds a tie-high cell, ``kmb_status`` adds the core request flop, ``kmb_regs`` adds the sticky bit, its read and its term in ``irq``, and ``kmb_top`` adds the two synchronizers, which use the parameter of ``kmb_sync`` that leaves out the reset. The synchronizer stages and the acknowledge flop of the overflow crossing have no reset, because the spare scan flops have none, and no gate is spent to add one. They run on through a reset of either domain, which is safe because their sources are reset and settle within two cycles.
 
 The metal change is a script at each level, ``flow/kmb_join/revb.tcl`` and ``flow/kmb_top/revb.tcl``, on revision A's routed database. Each script finds its objects by query, reconnects the pins, removes the wires of every net that changed, and routes them again with the global router in incremental mode and the detailed router. It fails if a spare cell it needs is missing or in use, or if the router leaves a marker.
 

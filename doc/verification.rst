@@ -34,7 +34,7 @@ Every run makes these checks in every cycle:
 Runs
 ----
 
-Sign-off runs the bench once for each entry of the bench's plusargs in ``design.json`` and ``designs/kmb_join.json`` (the same eleven runs at both levels). A run passes when its last line is ``BENCH PASS``.
+Sign-off runs the bench once for each entry of the bench's plusargs in ``design.json`` and ``designs/kmb_join.json`` (the same twelve runs at both levels, the most that sign-off takes). A run passes when its last line is ``BENCH PASS``. ``+test`` takes a comma-separated list, whose tests run one after another with both domains reset between them, and each test also runs alone by its own name.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,9 @@ Sign-off runs the bench once for each entry of the bench's plusargs in ``design.
    * - ``regs``
      - Reset values, the address map, ignored writes (narrow, BUSY, IDLE, unselected, unready), read after write, busy, done, ``irq`` and halt.
      - R8
+   * - ``halt_core_reset``, ``empty_stall``, ``chunk_count`` (one run)
+     - ``halt_core_reset``: ``CTRL.halt`` set, a two-voxel chunk offered, and core resets of 1 to 40 cycles at several phases. ``ingest_tready`` must stay low for 400 core cycles after each, ``CTRL`` and ``STATUS.halted`` must read 1, and the chunk must be taken once the halt is cleared. ``empty_stall``: 39, 40, 48 and 100 empty chunks, and 42 chunks of zero to two voxels, behind ``egress_tready`` held low and released 500 cycles after the last is taken. Every chunk must leave in order as one beat with ``tlast``. ``chunk_count``: chunk ends 4 core cycles apart, counted in ``CHUNKS`` within 16 fabric cycles, with no second ``STATUS.done`` or ``irq`` after a clear; fabric resets 20 to 80 fabric cycles after the last end leave ``CHUNKS`` at 0; core resets 40 to 100 core cycles after the last end lose no count; 20 ends inside a fabric reset of 3,000 cycles are counted 16 fabric cycles after it; ``STATUS.busy`` is read in every fabric cycle while 20 chunks are held and leave at 10% ``egress_tready``.
+     - D1 to D3
 
 Running it
 ----------
@@ -257,7 +260,7 @@ Earlier draws
 Revision B
 ----------
 
-Revision B's RTL is revision A's with ``eco/revb.patch`` applied to a copy. Its sign-off configurations (``signoff/kmb_join_revb.toml``, ``signoff/kmb_top_revb.toml``) run the same eleven runs with ``+revision=B`` added, so the scoreboard expects the walk that advances both windows on equal maxima, and the runs check ``STATUS.overflow`` against the Frostline-KMB interface (section Overflow status in revision B):
+Revision B's RTL is revision A's with ``eco/revb.patch`` applied to a copy. Its sign-off configurations (``signoff/kmb_join_revb.toml``, ``signoff/kmb_top_revb.toml``) run the same twelve runs with ``+revision=B`` added, so the scoreboard expects the walk that advances both windows on equal maxima, and the runs check ``STATUS.overflow`` against the Frostline-KMB interface (section Overflow status in revision B):
 
 - ``repeat``: the bit and ``irq`` are clear before the first overlong beat and set from 8 fabric cycles after it, with ``CTRL.done_irq_en`` clear. A write of one while overlong beats arrive in consecutive core cycles leaves the bit set. A write of one that takes effect 13 fabric cycles after the last overlong beat, before the chunk completes, clears it, and the chunk's completion does not set it again. A following normal chunk leaves it clear.
 - ``short``: the chunk of exactly 3,072 voxels leaves the bit clear.
