@@ -346,6 +346,16 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 0 router markers, no DRC marker
      - 12,871
      - revb.rst
+   * - kmb_join, kmb_top
+     - fa8044f to c38e547
+     - Mended design: partition routed (+7.9 / +6.0 ps), top routed once (-31.2 ps setup, shift hold -22.6 ps), then flow fixes
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - \-
+     - ``mended-layout.rst``
 
 Release and check records
 -------------------------

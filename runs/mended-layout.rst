@@ -1,0 +1,68 @@
+Layout of the mended design
+===========================
+
+The RTL changed after Release 1.0 (commit fa8044f): the halt synchronizer
+lost its reset, an empty chunk's ``join_done`` waits for compaction's
+hold, and chunk completions cross as a Gray-coded count (doc/design_review.rst,
+rows D1 to D4). The top's shift mode now times ``scan_en``. Both levels
+were laid out again from synthesis, on 8 threads. Slack is at SS with 5%
+OCV, hold at the corner named, from the flow's routed reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Result
+   * - 1
+     - partition, fa8044f
+     - Routed, 0 router markers, setup +4.3 ps, hold +6.6 ps (FF). Sign-off (whole run, 12 checks of bench at the 11 runs of then): 28 passed, ``goals`` failed, die 26,410 um2 against 26,321
+   * - 2
+     - top, fa8044f, on run 1's views
+     - Placed check failed: spares 3.19% of the cell area against 3%
+   * - 3
+     - top, as 2 with spares sized on the placed area
+     - Routed, 0 markers. Functional setup -31.2 ps (``egress_tready`` into the output registers), hold +24.7 ps SS, +9.2 ps FF. Shift hold -22.6 ps FF (``core_rst_n`` to the reset synchronizer's clearing flops). 16 slew misses at SS, up to 338.6 ps against 320, on the partitions' ``scan_out[10]`` and ``[11]``
+   * - 4
+     - partition, c38e547
+     - Routed, 0 markers, setup +7.9 ps, hold +6.0 ps (FF), die 195.75 x 134.46 um, starting utilization 58.2%
+   * - 4s
+     - partition whole sign-off run on run 4's layout, 6 jobs
+     - 25 checks passed and none failed when the session ended, among them bench (the twelve runs, 15 of 15 items), gatesim (24 of 24), equiv, rtl, crossings, slack, coverage and ir. drc, mutants, goals and record had not finished, so there is no verdict
+   * - 5
+     - top, c38e547, on run 4's views
+     - Global route -54.0 ps. Routed, then ``ready_buffer`` moved ``egress_tready``'s port buffer from 46.6 um to 4.0 um from the pin. ECO at SS -45.5 to -17.4 ps, at FF hold +4.6 to +8.3 ps, at SS again -36.7 to -15.7 ps. The port-clock stage stopped the run: no ungated leaf within 40 um of ``u_egress.chunk_done`` comes within 35 ps of the mean arrival
+
+Findings
+--------
+
+* Synthesis of the mended RTL gave 53,750 partition cells (53,162 before)
+  and 65,006 top cells (60,584 before), far more than the RTL change
+  explains: the merge grew by 1,500 cells and the sorter by 450 with no
+  change of their RTL. The partition floorplan sized the core from the
+  cell area at 58%, so the die grew past the outline fixed at RTL freeze.
+  The floorplan now takes the frozen outline, and the starting utilization
+  is 58.2%, over the 58% of the specification by 0.2 points. The project's
+  floorplan check, which holds it to 57 to 58%, fails on it.
+* The larger top rounded the spare copies up to four a cluster. The spares
+  now aim at 2.5% of the placed area.
+* The partition's chain 10 and 11 ends drove their scan outputs over long
+  wires. The timing view gives that wire as pin capacitance, so the top
+  read 338.6 ps of slew. The partition's ECO now buffers each scan output
+  at its pin.
+* ``egress_tready``'s port buffer stood 50 um north of the pin, with its
+  two loads 43 um south of it. A stage after routing now moves it beside
+  the pin.
+* After the buffer's move the ECOs still end near -16 ps at SS, so the
+  port buffer's place was only part of the loss. The egress output
+  registers' clock and the enable tree's depth are the next to read.
+* The shift mode had no hold repair. ``core_rst_n`` reaches the clearing
+  flops of ``kmb_reset_sync`` on a late leaf; a stage after the last ECO
+  now repairs hold in that mode at FF.
+
+Not done
+--------
+
+The top's closure (run 5 ended at the port-clock stage with -15.7 ps of setup at SS on the repaired design), the whole sign-off run of the top and the partition's (run 4s was cut short),
+revision B's metal change on the new layout and its sign-off, the
+project's own checks on the new layout, and the hand-off.

@@ -4,13 +4,13 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Release 1.0.** Both revisions are signed off at both levels. One `make signoff` on a clean clone of commit a77a61c, with an empty build folder and nothing else running, built every level of revision A and revision B from its sources to GDS and passed each level's whole sign-off run with `--release` (**SIGNOFF PASS** for the partition and the top of both revisions), then the project's own checks, the targets and the hand-off (`runs/release.rst`). Later commits change documents, records, `.ci/run` and the make rule that stamps each level's layout settings (now written through a temporary file of its own, so that make calls side by side don't race on it); none of them changes the design, constraints, flow scripts or checks of a77a61c. What stays open is listed under [Status](#status).
+**Status of main: not signed off.** Release 1.0 (commit a77a61c) is the last signed-off state: one `make signoff` on a clean clone of it passed every level of both revisions with `--release` (`runs/release.rst`), and the targets table below gives its figures. Release 1.0 broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). The RTL on main mends them (commit fa8044f), the testbench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's, and both levels are being laid out again (`runs/mended-layout.rst`). On main the partition is routed with setup +7.9 ps and hold +6.0 ps in the outline fixed at RTL freeze; the top's first layout missed setup by 31.2 ps and shift-mode hold by 22.6 ps, and its second, with the flow fixes that followed, reached -15.7 ps after its ECOs and stopped at the port-clock stage (`u_egress.chunk_done` found no leaf within 35 ps of the mean). No whole sign-off run of main's design has passed, and revision B's metal change has not been made on the new layout. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are under `runs/` (table in `runs/README.rst`, sign-off figures in `runs/signoff.csv`).
+Each figure names the run that made it; the records are under `runs/` (table in `runs/README.rst`, sign-off figures in `runs/signoff.csv`). Every figure in this table is Release 1.0's (commit a77a61c), not main's; main's layout figures are in `runs/mended-layout.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,9 +44,11 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 
 ## Status
 
-The RTL is frozen as it stands at commit 0c7629d, this repository's first commit, whose `rtl/` equals the RTL frozen at commit 08ece9a of the earlier history, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section). The outline is a goal of the locked limits (die area at most 208,904 um2 at the top and 26,321 um2 in the partition), and sign-off's `goals` check passes it at each level.
+The RTL was frozen as it stands at commit 0c7629d, this repository's first commit, whose `rtl/` equals the RTL frozen at commit 08ece9a of the earlier history, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section). The outline is a goal of the locked limits (die area at most 208,904 um2 at the top and 26,321 um2 in the partition), and sign-off's `goals` check passes it at each level.
 
-Closed:
+Commit fa8044f changes the RTL after the freeze to mend defects D1 to D3 (doc/design_review.rst), and keeps the frozen outline.
+
+Closed in Release 1.0 (commit a77a61c; main's design is not signed off):
 
 - The specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`).
 - Synthesis, layout to GDS with no router marker, views written one corner a session, and constraints for both modes, at both levels and in both revisions.
@@ -63,6 +65,11 @@ Revision B takes both changes of the specification with spare cells placed in re
 CI: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
 
 Open (`signoff/pending` is empty, and no locked limit was found to misstate the requirements):
+
+- Main's design is not signed off: the top's closure, the whole sign-off runs of both levels, revision B's metal change on the new layout and its sign-off, the project's checks on the new layout and the hand-off are not done (`runs/mended-layout.rst`, section Not done).
+- The unit benches, the reset check's fault patches and the mutant cases were brought up to the mended RTL (merge b40032c; `make test-unit` 67 of 67, `make test-mutants` 11 of 11 as expected, `make test-check-reset` 16 of 16, run in a worktree); CI has not run them on main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
+- The partition's starting utilization on main is 58.2% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (the merge and sorter, whose RTL did not change, grew most). The project's floorplan check fails on it.
+- The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
 
 - Mutants 92 (partition, control draw) and 106 (top, control draw) survive. Their proofs found that a core reset copies a stale register into the output through the clock gates that the reset opens, so both change data while valid is low, which the interface leaves free, so a test at the ports may not judge it, and no proof settles them (`runs/mutants.rst`). Mutant 106 is proved to change no valid beat; the same proof of 92 was undecided.
 - The top holds 78 flops that keep a constant and 360 tag flops that duplicate others in the run FIFOs (`runs/top-size.rst`). They serve no function. The RTL is frozen and revision B is a metal-only change, so they were not removed; removing them means a new RTL, synthesis and closure of the top.
