@@ -47,7 +47,8 @@ module kmb_egress_slice #(
 
   // Capture into the skid register whenever it is empty, and load the
   // main register unless its beat is held. The downstream ready reaches
-  // only the main register's enable and the three state flops above.
+  // only the main register's load enables, one for each group below, and
+  // the three state flops above.
   assign skid_enable = ~skid_valid & in_valid;
   assign main_enable = ~out_stall & (skid_valid | in_valid);
   assign main_next = skid_valid ? skid_data : in_data;
