@@ -119,9 +119,10 @@ set_false_path -setup -to [get_pins u_join*/scan_in*]
 
 # Bound every path between the two clocks to one core period. Each one
 # ends on the first stage of a two-stage synchronizer (halt, busy, halted,
-# chunk request and acknowledge), which resolves it, so it needs no hold
-# check. The bound keeps the data of a crossing within one destination
-# cycle of its source.
+# each bit of the Gray-coded completion count and the core reset flag, and
+# in revision B the overflow request and acknowledge), which resolves it,
+# so it needs no hold check. The bound keeps the data of a crossing within
+# one destination cycle of its source.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
