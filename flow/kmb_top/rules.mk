@@ -224,10 +224,18 @@ $(TOP_DIR)/5_2_ready_buffer.odb: $(TOP_DIR)/5_2_route.odb flow/kmb_top/ready_buf
 	$(call timed,$(TOP_DIR),5_2_ready_buffer,$(top_env) READY_FROM=5_2_route READY_TO=5_2_ready_buffer \
 	  READY_BUFFER_REACH=$(TOP_READY_BUFFER_REACH) $(PNR_RUN) flow/kmb_top/ready_buffer.tcl)
 
+# A buffer ahead of the clock pins of the port registers of each leaf
+# that the routed tree left more than this many ps ahead of the mean
+# arrival at SS, sized to bring them nearest the mean
+TOP_PORT_SKEW_LIMIT ?= 15
+$(TOP_DIR)/5_2_port_skew.odb: $(TOP_DIR)/5_2_ready_buffer.odb flow/kmb_top/port_skew.tcl flow/kmb_top/procs.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_2_port_skew,$(top_env) PORT_SKEW_FROM=5_2_ready_buffer PORT_SKEW_TO=5_2_port_skew \
+	  PORT_SKEW_LIMIT=$(TOP_PORT_SKEW_LIMIT) $(PNR_RUN) flow/kmb_top/port_skew.tcl)
+
 # Timing repair on the routed database: setup at SS, hold at FF, and
 # setup at SS once more for what the hold buffers took
-$(TOP_DIR)/5_3_eco_slow.odb: $(TOP_DIR)/5_2_ready_buffer.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
-	$(call timed,$(TOP_DIR),5_3_eco_slow,$(top_env) ECO_CORNER=slow ECO_FROM=5_2_ready_buffer ECO_TO=5_3_eco_slow \
+$(TOP_DIR)/5_3_eco_slow.odb: $(TOP_DIR)/5_2_port_skew.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_3_eco_slow,$(top_env) ECO_CORNER=slow ECO_FROM=5_2_port_skew ECO_TO=5_3_eco_slow \
 	  $(PNR_RUN) flow/kmb_top/eco.tcl)
 $(TOP_DIR)/5_4_eco_fast.odb: $(TOP_DIR)/5_3_eco_slow.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),5_4_eco_fast,$(top_env) ECO_CORNER=fast ECO_FROM=5_3_eco_slow ECO_TO=5_4_eco_fast \
@@ -269,9 +277,29 @@ $(TOP_DIR)/5_10_eco_shift.odb: $(TOP_DIR)/5_9_centre_strap.odb flow/kmb_top/eco.
 	$(call timed,$(TOP_DIR),5_10_eco_shift,$(top_env) ECO_CORNER=fast ECO_MODE=shift ECO_FROM=5_9_centre_strap \
 	  ECO_TO=5_10_eco_shift $(PNR_RUN) flow/kmb_top/eco.tcl)
 
+# Functional setup at SS once more, last, keeping every buffer: the
+# shift-mode hold repair and the moved clock pins since the last repair
+# at SS left the functional setup short.
+$(TOP_DIR)/5_11_eco_setup.odb: $(TOP_DIR)/5_10_eco_shift.odb flow/kmb_top/eco.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_11_eco_setup,$(top_env) ECO_CORNER=slow ECO_SETUP_ONLY=1 ECO_FROM=5_10_eco_shift \
+	  ECO_TO=5_11_eco_setup $(PNR_RUN) flow/kmb_top/eco.tcl)
+
+# The last hold misses at FF, under this many ps, mended at the endpoint's
+# data pin (a slower threshold voltage for its driver, or a buffer) as far
+# as setup at SS keeps more than this many ps
+TOP_HOLD_PINS_TARGET ?= 3
+TOP_HOLD_PINS_SETUP ?= 10
+$(TOP_DIR)/5_12_hold_pins.odb: $(TOP_DIR)/5_11_eco_setup.odb flow/kmb_top/hold_pins.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_12_hold_pins,{ $(top_env) HOLD_PINS_FROM=5_11_eco_setup HOLD_PINS_TO=5_12_hold_pins \
+	  HOLD_PINS_TARGET=$(TOP_HOLD_PINS_TARGET) HOLD_PINS_SETUP=$(TOP_HOLD_PINS_SETUP) HOLD_PINS_STEP=setup \
+	  $(PNR_RUN) flow/kmb_top/hold_pins.tcl && \
+	  $(top_env) HOLD_PINS_FROM=5_11_eco_setup HOLD_PINS_TO=5_12_hold_pins \
+	  HOLD_PINS_TARGET=$(TOP_HOLD_PINS_TARGET) HOLD_PINS_SETUP=$(TOP_HOLD_PINS_SETUP) HOLD_PINS_STEP=insert \
+	  $(PNR_RUN) flow/kmb_top/hold_pins.tcl; })
+
 # Final database, DEF and netlist, from the routed database or from the
 # repair on it (TOP_FINAL_FROM = 5_2_route)
-TOP_FINAL_FROM ?= 5_10_eco_shift
+TOP_FINAL_FROM ?= 5_12_hold_pins
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/kmb_top/final.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),6_final,$(top_env) FINAL_FROM=$(TOP_FINAL_FROM) $(PNR_RUN) flow/kmb_top/final.tcl)
 

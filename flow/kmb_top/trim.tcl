@@ -1,5 +1,6 @@
-# Top level: take out the hold buffers in egress_tready's fanout that the
-# fast corner no longer needs, on the repaired routed design.
+# Top level: take out the hold buffers in egress_tready's fanout and in
+# the egress outputs' fanin that the fast corner no longer needs, on the
+# repaired routed design.
 #
 # egress_tready has 291 ps to reach the output registers' enables at SS,
 # and it carries hold buffers that the fast-corner repair put on its paths:
@@ -67,18 +68,22 @@ proc hold_path_delay {name} {
   error "no hold path through $name/Y"
 }
 
-# The hold buffers in the port's fanout, up to the registers, with the
-# worst hold slack through each and its delay on that path, measured
-# before anything changes
+# The hold buffers in the port's fanout, up to the registers, and in the
+# fanin of the egress outputs, back to the registers, with the worst hold
+# slack through each and its delay on that path, measured before anything
+# changes. The output side's buffers were put there while the egress
+# column's clock leaves were early, before the port registers were brought
+# to the mean arrival, and they cost the outputs' setup.
 set holds {}
-foreach cell [get_fanout -from [get_ports egress_tready] -flat -only_cells] {
+foreach cell [concat [get_fanout -from [get_ports egress_tready] -flat -only_cells] \
+  [get_fanin -to [get_ports {egress_tvalid egress_tdata[*] egress_tkeep[*] egress_tlast}] -flat -only_cells]] {
   set name [get_full_name $cell]
-  if {[string match hold* $name]} {
+  if {[string match hold* $name] && $name ni $holds} {
     lappend holds $name
   }
 }
 if {![llength $holds]} {
-  error "no hold buffer in egress_tready's fanout: nothing for this stage to judge"
+  error "no hold buffer in egress_tready's fanout or the egress outputs' fanin: nothing for this stage to judge"
 }
 set below [dict create]
 set ends [dict create]
@@ -108,7 +113,7 @@ foreach name $holds {
   }
   dict set ends $name $pins
 }
-puts [format "$level: %d hold buffers in egress_tready's fanout, before %d endpoints" \
+puts [format "$level: %d hold buffers at the egress ports, before %d endpoints" \
   [llength $holds] [dict size $end_slack]]
 
 # Take out the deepest first: those with the fewest hold buffers behind
