@@ -297,9 +297,14 @@ $(TOP_DIR)/5_12_hold_pins.odb: $(TOP_DIR)/5_11_eco_setup.odb flow/kmb_top/hold_p
 	  HOLD_PINS_TARGET=$(TOP_HOLD_PINS_TARGET) HOLD_PINS_SETUP=$(TOP_HOLD_PINS_SETUP) HOLD_PINS_STEP=insert \
 	  $(PNR_RUN) flow/kmb_top/hold_pins.tcl; })
 
+# Slew and load on the nets that the modes hold constant
+$(TOP_DIR)/5_13_slew.odb: $(TOP_DIR)/5_12_hold_pins.odb flow/kmb_top/slew.tcl $(TOP_COMMON)
+	$(call timed,$(TOP_DIR),5_13_slew,$(top_env) SLEW_FROM=5_12_hold_pins SLEW_TO=5_13_slew \
+	  $(PNR_RUN) flow/kmb_top/slew.tcl)
+
 # Final database, DEF and netlist, from the routed database or from the
 # repair on it (TOP_FINAL_FROM = 5_2_route)
-TOP_FINAL_FROM ?= 5_12_hold_pins
+TOP_FINAL_FROM ?= 5_13_slew
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/kmb_top/final.tcl $(TOP_COMMON)
 	$(call timed,$(TOP_DIR),6_final,$(top_env) FINAL_FROM=$(TOP_FINAL_FROM) $(PNR_RUN) flow/kmb_top/final.tcl)
 
