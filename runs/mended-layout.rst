@@ -32,6 +32,36 @@ OCV, hold at the corner named, from the flow's routed reports.
    * - 5
      - top, c38e547, on run 4's views
      - Global route -54.0 ps. Routed, then ``ready_buffer`` moved ``egress_tready``'s port buffer from 46.6 um to 4.0 um from the pin. ECO at SS -45.5 to -17.4 ps, at FF hold +4.6 to +8.3 ps, at SS again -36.7 to -15.7 ps. The port-clock stage stopped the run: no ungated leaf within 40 um of ``u_egress.chunk_done`` comes within 35 ps of the mean arrival
+   * - 6
+     - partition, 80e9d64 (the same inputs as run 4)
+     - As run 4: routed, 0 markers, setup +7.9 ps, hold +6.0 ps (FF), 53,750 synthesized cells
+   * - 6s
+     - partition whole sign-off run on run 6's layout, 6 jobs
+     - **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable): setup +12.2 ps, hold +5.5 ps, ``bench_chunk_cycles`` 3,842, 84.76 mW, in 55 min
+   * - 7
+     - top, a7d641e, on run 6's views
+     - As run 5, to the same port-clock stop. Read on the routed database: the egress column's clock leaves arrive 25 to 44 ps before the mean at SS, and the hold repair of the earlier stages, made while they were early, left up to 146 ps of hold buffers on egress outputs (``egress_tdata[154]`` -10.8 ps of setup after the ECOs); ``egress_tready`` into the output registers -16.5 ps
+   * - 8a
+     - top, with ``5_2_port_skew``
+     - A sized buffer ahead of the port registers of 20 leaves (BUFx4 to BUFx10) took them from 25 to 44 ps early to within 15 ps of the mean. The first ECO at SS then reached +9.8 ps. The shift-mode hold repair, last, padded ``egress_tready``'s port net: -109.8 ps of functional setup in the routed report
+   * - 8b
+     - top, the shift repair keeping out the functional inputs' fanout, and a last repair with both corners in one session
+     - That repair ended at +8.7 ps of setup, which the routed report, one corner a session, read as -12.6 ps (egress outputs behind old hold buffers). Not kept
+   * - 8c
+     - top, the trim taking out the egress outputs' hold buffers (970 of 1,194 at the egress ports), a last setup repair at SS keeping every buffer
+     - Setup +3.3 ps at SS; hold -0.7 ps at FF (``egress_tready`` into one output register, and -0.2 ps into ``chunk_done``), shift hold -0.2 ps. The 29 endpoints under 3 ps of hold had 20 to 62 ps of setup at SS
+   * - 8d
+     - top, with ``5_12_hold_pins`` (commit 2e2f187)
+     - Slower threshold voltage for 24 drivers and a BUFx2 at 4 data pins: setup +3.3 ps, hold +2.6 ps (FF), shift hold +3.9 ps, 0 markers. Sign-off ``--only timing``: slack and corners passed; ``electrical`` failed on 4 pins at 0.41 ns of slew at SS against 0.32 ns, behind ``test_mode``'s INVx1, which case analysis hid from the flow's count
+   * - 8e
+     - top, with ``5_13_slew`` (commit b1f7610)
+     - Slew repaired with no case analysis (4 misses to 0). Routed: setup +3.2 ps at SS, hold +2.7 ps at FF, shift hold +4.0 ps at FF, 0 router markers, no slew, load or fanout miss
+   * - 9
+     - partition revision B, on run 6
+     - The metal change made again: setup +7.9 ps, hold +6.0 ps (FF), 0 markers
+   * - 10
+     - top revision B, on run 8e and run 9's views
+     - The metal change made again with the same 21 spare cells (7 flops, 14 gates) in two clusters, 42 nets routed again: setup +3.2 ps, hold +1.3 ps (FF, both modes), 0 markers
 
 Findings
 --------
@@ -59,6 +89,24 @@ Findings
 * The shift mode had no hold repair. ``core_rst_n`` reaches the clearing
   flops of ``kmb_reset_sync`` on a late leaf; a stage after the last ECO
   now repairs hold in that mode at FF.
+
+* After routing, the tree's leaves in the egress column came 25 to 44 ps
+  ahead of the mean arrival at SS, which the tree builder had balanced on
+  estimated wires. Early port registers cost ``egress_tready``'s setup and
+  the outputs' hold at FF, and the hold repair then cost the outputs'
+  setup. A buffer ahead of the port registers of each early leaf, sized
+  for the mean, cured both (stage ``5_2_port_skew``).
+* Hold repair in one corner and mode cannot see setup in the other. The
+  shift-mode repair now leaves the functional inputs, whose hold
+  constraint is the same in both modes, to the functional repairs, and
+  the last hold misses at FF are mended at the data pin only where setup
+  at SS has room (stage ``5_12_hold_pins``).
+* A repair with both corners in one session read setup 21 ps better than
+  the routed report, one corner a session as sign-off times it; the
+  repairs stay one corner a session.
+* Case analysis hides the nets behind ``test_mode`` from the flow's slew
+  count, while sign-off's electrical check counts them (stage
+  ``5_13_slew``).
 
 Not done
 --------
