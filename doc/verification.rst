@@ -203,9 +203,9 @@ The target prints each verdict (killed, proved equivalent or open) with its time
      - killed
      - ``join_compact_tb``, as for 94.
    * - ``kmb_top`` 5
-     - Partition 2 pulses ``stat_join_done`` for an empty chunk in the ``CLEAR`` state as well as in ``IDLE`` (``kmb_join_ctrl``, ``state == IDLE``)
+     - Partition 2 pulses ``stat_join_done`` for an empty chunk in the ``CLEAR`` state as well as in ``IDLE`` (``kmb_join_ctrl``, ``state == IDLE`` in ``empty_done``)
      - killed
-     - ``join_ctrl_tb`` offers an empty chunk in the first cycle of every clear and in every run, and counts one ``join_done`` per chunk taken. The mutant adds a pulse for each offer in ``CLEAR``.
+     - ``join_ctrl_tb`` offers an empty chunk in the first cycle of every clear and in every run, drives ``cp_hold`` at random and holds it high over some empty chunks, predicts ``join_done`` one edge ahead (an empty chunk taken in ``IDLE`` closes at the first edge that samples ``cp_hold`` low) and counts one ``join_done`` per chunk taken. The mutant adds a pulse for each offer in ``CLEAR``.
    * - ``kmb_top`` 97
      - The first block choice of merge leaf 0 compares the two heads wrongly when they agree from x bit 1 (key bit 26) upward (``kmb_merge_node``, ``take_y_next``)
      - killed
