@@ -433,7 +433,7 @@ The columns' widths come from routing, not from cell area: the top's cells fill 
 Port budgets
 ~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the level's own registers. The port registers must therefore sit within the tolerance of sign-off's clock check of that mean, so that a common insertion delay cancels.
+Port budgets count from the mean clock arrival at the level's own registers. The port registers must therefore sit within the tolerance of sign-off's clock check of that mean, so that a common insertion delay cancels. At the top the tree is balanced on estimated wires, and once routed it left the egress column's leaves up to 44 ps ahead of the mean at SS. Two stages on the routed top hold the port registers to the mean: one puts a buffer, sized for the mean, ahead of the port registers of each leaf more than 15 ps early, before the repairs; a later one moves the clock pin of a port register still over 35 ps away onto a nearer leaf (``runs/mended-layout.rst``).
 
 .. list-table::
    :header-rows: 1
