@@ -126,7 +126,7 @@ Front-end period
 
 At four coordinates a beat, ingest takes 3,072 / 4 = 768 cycles. Each of the four merge passes reads 768 words of four entries, and the fourth pass streams into the broadcast. The next chunk's ingest into bank A overlaps the fourth pass.
 
-Each pass also adds the merge's own latency. A pass spends one cycle clearing the run readers and four reads on the runs' end markers. Its first block leaves the merge tree about 20 cycles after the clear, because a read passes the request register, the SRAM and the return register, and each of the two merge levels needs two blocks on an input before it steps. When the reads end, the blocks still held in the run and leaf FIFOs take up to 26 cycles to leave, and the state machine needs one or two cycles before the next pass. The top therefore sorts a chunk of n voxels about every n + 100 cycles, and a full chunk at most every 3,200 cycles. Ingest and the sorting network need 786 cycles from the release of bank A to the sorted chunk, which fits within the fourth pass. The front-end unit testbench (``tests/unit/front_run.sh``) measures 3,172 cycles between full chunks at full rate (``FIGURE front_chunk_cycles``, commit fa8044f) and fails above 3,200.
+Each pass also adds the merge's own latency. A pass spends one cycle clearing the run readers and four reads on the runs' end markers. Its first block leaves the merge tree about 20 cycles after the clear, because a read passes the request register, the SRAM and the return register, and each of the two merge levels needs two blocks on an input before it steps. When the reads end, the blocks still held in the run and leaf FIFOs take up to 26 cycles to leave, and the state machine needs one or two cycles before the next pass. The top therefore sorts a chunk of n voxels about every n + 100 cycles, and a full chunk at most every 3,200 cycles. Ingest and the sorting network need 786 cycles from the release of bank A to the sorted chunk, which fits within the fourth pass. The front-end unit testbench (``tests/unit/front_run.sh``) measures 3,172 cycles between full chunks at full rate (``FIGURE front_chunk_cycles``, RTL of commit 5b64020) and fails above 3,200.
 
 Partition period
 ~~~~~~~~~~~~~~~~
@@ -171,7 +171,7 @@ Neighbours need not spread evenly over the offsets. A wall of constant x (x = 50
 
 Compaction sends at most one beat a cycle, the rate at which egress takes them, so a partition that holds all of a chunk's pairs never runs ahead of egress. During a wall of constant x, partition 0's beats pass through its output stage, and its FIFO SRAMs hold only beats left from the chunk before. The join therefore ends with only compaction's few beats waiting, the next broadcast starts about when the wall's ``tlast`` leaves, and egress has nothing to send for the whole broadcast of about 790 cycles. Walls of constant x back to back come about every 790 + 2,989 = 3,780 cycles. An evenly spread chunk after such a wall takes about 790 + 3,840 = 4,630 cycles from the wall's ``tlast`` to its own. A wall after an evenly spread chunk takes only about 3,000 cycles, because its beats start as soon as the spread chunk's backlog has drained. Walls of constant x alternating with evenly spread chunks therefore average about (4,630 + 2,990) / 2 = 3,810 cycles. A wall of constant y shares egress between partitions 0 and 2, which run ahead and fill their FIFOs as with an evenly spread chunk.
 
-The sustained workload run (``+test=workload``, W = 12, commit fa8044f) gives these intervals between ``tlast`` beats:
+The sustained workload run (``+test=workload``, W = 12, RTL of commit 5b64020) gives these intervals between ``tlast`` beats:
 
 .. list-table::
    :header-rows: 1

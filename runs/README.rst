@@ -347,13 +347,43 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 12,871
      - revb.rst
    * - kmb_join, kmb_top
-     - fa8044f to c38e547
-     - Mended design: partition routed (+7.9 / +6.0 ps), top routed once (-31.2 ps setup, shift hold -22.6 ps), then flow fixes
+     - fa8044f to c38e547, not kept (RTL of 5b64020, flow of 87a88ad)
+     - Mended design, runs 1 to 5: partition routed (+7.9 / +6.0 ps), top routed (-31.2 ps setup, shift hold -22.6 ps), then flow fixes; the top stopped at the port-clock stage
      - see record
      - see record
      - see record
      - 0
      - 0
+     - \-
+     - ``mended-layout.rst``
+   * - kmb_join
+     - 80e9d64
+     - Mended design, runs 6 and 6s: routed, then whole sign-off: SIGNOFF PASS, 29 checks
+     - +12.2 (sign-off)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 router markers, no DRC marker
+     - 10,326 (sign-off's cell area)
+     - ``mended-layout.rst``
+   * - kmb_top
+     - a7d641e to b1f7610
+     - Mended design, runs 7 to 8e: routed, port registers brought to the mean, last repairs; whole sign-off run 8s started
+     - +3.2 (flow)
+     - 0
+     - +2.7 (flow, FF)
+     - 0
+     - 0 router markers
+     - 13,434
+     - ``mended-layout.rst``
+   * - kmb_join, kmb_top revision B
+     - b1f7610
+     - Mended design, runs 9 and 10: metal change made again; no whole sign-off run
+     - +7.9, +3.2 (flow)
+     - 0
+     - +6.0, +1.3 (flow, FF)
+     - 0
+     - 0 router markers
      - \-
      - ``mended-layout.rst``
 

@@ -1,12 +1,16 @@
 Layout of the mended design
 ===========================
 
-The RTL changed after Release 1.0 (commit fa8044f): the halt synchronizer
+The RTL changed after Release 1.0 (commit 5b64020): the halt synchronizer
 lost its reset, an empty chunk's ``join_done`` waits for compaction's
 hold, and chunk completions cross as a Gray-coded count (doc/design_review.rst,
 rows D1 to D4). The top's shift mode now times ``scan_en``. Both levels
 were laid out again from synthesis, on 8 threads. Slack is at SS with 5%
 OCV, hold at the corner named, from the flow's routed reports.
+
+Runs 1 to 5 were made on commits fa8044f and c38e547 of a history that
+was not kept, and their build folders are gone. Their RTL and constraints
+are those of commit 5b64020, and their flow that of commit 87a88ad.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +77,12 @@ Findings
   cell area at 58%, so the die grew past the outline fixed at RTL freeze.
   The floorplan now takes the frozen outline, and the starting utilization
   is 58.2%, over the 58% of the specification by 0.2 points. The project's
-  floorplan check, which holds it to 57 to 58%, fails on it.
+  floorplan check, which holds it to 57 to 58%, fails on it (58.25%),
+  and the item is listed in ``signoff/pending``. The top's synthesis of
+  run 7 (commit a7d641e) gave 62,643 standard cells
+  (``build/kmb_top/synth_cells.txt``); the 65,006 of runs 3 and 5 came
+  from a build folder that is gone, and how it was counted was not
+  checked again.
 * The larger top rounded the spare copies up to four a cluster. The spares
   now aim at 2.5% of the placed area.
 * The partition's chain 10 and 11 ends drove their scan outputs over long
@@ -108,9 +117,42 @@ Findings
   count, while sign-off's electrical check counts them (stage
   ``5_13_slew``).
 
+Sign-off excerpts
+-----------------
+
+Run 6s, ``make signoff-kmb_join SIGNOFF_JOBS=6`` on commit 80e9d64's
+layout, last lines::
+
+    PASS  mutants      2 of 2 items passed, 3273 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_chunk_cycles=3842 synth_cells=53750 die_area_um2=26321 core_area_um2=25194 cell_area_um2=10326 wire_length_um=6.5579e+05 power_mw=84.76 period_ns=0.909 setup_slack_ns=0.012192 hold_slack_ns=0.005487 timed_endpoints=57362 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS kmb_join: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 8d, ``signoff run signoff/kmb_top.toml --only timing`` on the layout
+before ``5_13_slew``::
+
+    FAIL  electrical   11 of 13 items passed, 518 s
+            fail slew/func/SS: 4 pins over; worst load_slew42681/A 0.4137 ns (at most 0.32), load_slew42679/A 0.4096 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 523 s
+    PASS  corners      11 of 11 items passed, 523 s
+
+Run 8s, ``make signoff-kmb_top SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on
+commit b1f7610's layout, the checks that had ended when this record was
+written (none failed)::
+
+    PASS  electrical   13 of 13 items passed, 1732 s
+    PASS  slack        42 of 42 items passed, 1741 s
+    PASS  corners      11 of 11 items passed, 1742 s
+    PASS  lvs          7 of 7 items passed, 2016 s
+    PASS  ir           2 of 2 items passed, 3118 s
+    PASS  gatesim      24 of 24 items passed, 4419 s
+    PASS  clocks       16 of 16 items passed, 4548 s
+
 Not done
 --------
 
-The top's closure (run 5 ended at the port-clock stage with -15.7 ps of setup at SS on the repaired design), the whole sign-off run of the top and the partition's (run 4s was cut short),
-revision B's metal change on the new layout and its sign-off, the
-project's own checks on the new layout, and the hand-off.
+The verdict of run 8s (its DRC, mutants, levels, goals and record had not
+ended when this was written), the whole sign-off runs of revision B at
+both levels on runs 9 and 10, and the hand-off collected from these
+layouts.

@@ -26,7 +26,7 @@ MODULES = {
     "u_sync_done": "kmb_sync",
     "u_sync_core_reset": "kmb_sync",
     "u_regs": "kmb_regs",
-    # Synchronizers of the completion handshake in the RTL before fa8044f,
+    # Synchronizers of the completion handshake in the RTL before 5b64020,
     # which size-growth still synthesizes
     "u_sync_request": "kmb_sync",
     "u_sync_acknowledge": "kmb_sync",

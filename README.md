@@ -4,13 +4,35 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: not signed off.** Release 1.0 (commit a77a61c) is the last signed-off state: one `make signoff` on a clean clone of it passed every level of both revisions with `--release` (`runs/release.rst`), and the targets table below gives its figures. Release 1.0 broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). The RTL on main mends them (commit fa8044f), the testbench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's, and both levels are being laid out again (`runs/mended-layout.rst`). On main the partition is routed with setup +7.9 ps and hold +6.0 ps in the outline fixed at RTL freeze; the top's first layout missed setup by 31.2 ps and shift-mode hold by 22.6 ps, and its second, with the flow fixes that followed, reached -15.7 ps after its ECOs and stopped at the port-clock stage (`u_egress.chunk_done` found no leaf within 35 ps of the mean). No whole sign-off run of main's design has passed, and revision B's metal change has not been made on the new layout. What stays open is listed under [Status](#status).
+**Status of main: partly signed off.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). The partition of revision A is signed off: its whole sign-off run on main's layout ended **SIGNOFF PASS** (run 6s). The top of revision A closes in the flow (commit b1f7610: setup +3.2 ps at SS, hold +2.7 ps at FF, shift-mode hold +4.0 ps, 0 router markers); its whole sign-off run (run 8s) had passed 28 checks with none failed when this README was written, with DRC (429 windows), mutants, levels, goals and record still running. Revision B's metal change is made again on both new layouts (runs 9 and 10); its whole sign-off runs have not been made. The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0 stays the last state signed off at every level; the second table below gives its figures. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are under `runs/` (table in `runs/README.rst`, sign-off figures in `runs/signoff.csv`). Every figure in this table is Release 1.0's (commit a77a61c), not main's; main's layout figures are in `runs/mended-layout.rst`.
+Each figure names the run that made it; the records are under `runs/` (table in `runs/README.rst`, sign-off figures in `runs/signoff.csv`).
+
+### Main (the mended design)
+
+Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | partition whole sign-off, run 6s |
+| Core clock, partition, setup at SS with 5% OCV, and hold at FF | WNS >= 0 at 909 ps | setup +12.2 ps, hold +5.5 ps in sign-off (flow +7.9 ps, +6.0 ps) | run 6s, commit 80e9d64 |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), 84.8 mW, drop 0.28% | run 6s |
+| Core clock, top, setup at SS and hold at FF | WNS >= 0 at 909 ps | flow's routed report: setup +3.2 ps, hold +2.7 ps, shift-mode hold +4.0 ps; flat timing across the hierarchy: setup +3.1 ps, hold +2.7 ps (FF); sign-off's `slack`, `corners`, `electrical` and `clocks` checks passed | run 8e, commit b1f7610; `make targets`; run 8s |
+| Top port registers | within 45.45 ps of the mean arrival | farthest 26.0 ps at SS (`make targets`); sign-off `clocks` passed | run 8e |
+| Top sign-off | SIGNOFF PASS | not yet: 28 checks passed and none failed; DRC, mutants, levels, goals and record were still running | run 8s |
+| Partition starting utilization | 58% | **58.25%, missed** (53,750 cells of 8,130.0 um2 in the outline fixed at RTL freeze; listed in `signoff/pending`) | floorplan check, run 6 |
+| Top router markers, slew, load | none | 0 markers; no slew, load or fanout miss with or without case analysis | run 8e |
+| Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
+| Revision B, both levels | metal only, signed off | metal change made again (partition: setup +7.9 ps, hold +6.0 ps; top: 21 spare cells, 42 nets routed again, setup +3.2 ps, hold +1.3 ps); own limits pass (`make check-revb-limits`); whole sign-off runs not made | runs 9 and 10 |
+| Size (estimates) | partition about 55,000, top about 60,600 | partition 53,750, top 62,643 synthesized standard cells | runs 6 and 7 |
+
+### Release 1.0
+
+Every figure in this table is Release 1.0's (commit a77a61c), not main's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,9 +68,9 @@ Each figure names the run that made it; the records are under `runs/` (table in 
 
 The RTL was frozen as it stands at commit 0c7629d, this repository's first commit, whose `rtl/` equals the RTL frozen at commit 08ece9a of the earlier history, with the outline of `doc/plan.rst` (section Outline at RTL freeze): die 323.19 x 646.38 um, 2:1, the partitions at 58% starting utilization. One change has followed, with its reason (commit ebfb78e, see the same section). The outline is a goal of the locked limits (die area at most 208,904 um2 at the top and 26,321 um2 in the partition), and sign-off's `goals` check passes it at each level.
 
-Commit fa8044f changes the RTL after the freeze to mend defects D1 to D3 (doc/design_review.rst), and keeps the frozen outline.
+Commit 5b64020 changes the RTL after the freeze to mend defects D1 to D3 (doc/design_review.rst), and keeps the frozen outline. The top's flow gained stages on the routed design for that layout (commits 2e2f187 and b1f7610, `runs/mended-layout.rst`): a buffer ahead of the port registers of each clock leaf that routing left early, a shift-mode hold repair that leaves the functional inputs alone, a last setup repair that keeps every buffer, hold mends at the data pin where setup has room, and slew repair on the nets that case analysis hides.
 
-Closed in Release 1.0 (commit a77a61c; main's design is not signed off):
+Closed in Release 1.0 (commit a77a61c; on main, only the partition of revision A is signed off again):
 
 - The specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`).
 - Synthesis, layout to GDS with no router marker, views written one corner a session, and constraints for both modes, at both levels and in both revisions.
@@ -62,13 +84,14 @@ Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the outpu
 
 Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, the GDS comparison finds changes on metal and via layers alone, and `make check-revb-limits` finds no cell added, moved, resized or swapped and every used spare flop on an ungated leaf of revision A's tree and in its scan chain. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B).
 
-CI: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
+CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. Main's `.ci/run` adds `make test-unit` (39 steps) and the top's new stages, and has not been run. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
 
-Open (`signoff/pending` is empty, and no locked limit was found to misstate the requirements):
+Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
-- Main's design is not signed off: the top's closure, the whole sign-off runs of both levels, revision B's metal change on the new layout and its sign-off, the project's checks on the new layout and the hand-off are not done (`runs/mended-layout.rst`, section Not done).
-- The unit benches, the reset check's fault patches and the mutant cases were brought up to the mended RTL (merge b40032c; `make test-unit` 67 of 67, `make test-mutants` 11 of 11 as expected, `make test-check-reset` 16 of 16, run in a worktree); CI has not run them on main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
-- The partition's starting utilization on main is 58.2% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (the merge and sorter, whose RTL did not change, grew most). The project's floorplan check fails on it.
+- Main's top of revision A has no sign-off verdict yet: its whole run (run 8s, commit b1f7610) had passed 28 checks with none failed when this was written; DRC, mutants, levels, goals and record were still running. Revision B's whole sign-off runs of both levels have not been made on main's layouts, and the hand-off has not been collected from them.
+- On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
+- The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
+- The top's hold at FF is thin (+2.7 ps in the flow, +1.3 ps in revision B's), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
 - The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
 
 - Mutants 92 (partition, control draw) and 106 (top, control draw) survive. Their proofs found that a core reset copies a stale register into the output through the clock gates that the reset opens, so both change data while valid is low, which the interface leaves free, so a test at the ports may not judge it, and no proof settles them (`runs/mutants.rst`). Mutant 106 is proved to change no valid beat; the same proof of 92 was undecided.
