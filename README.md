@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: partly signed off.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). The partition of revision A is signed off: its whole sign-off run on main's layout ended **SIGNOFF PASS** (run 6s). The top of revision A closes in the flow (commit b1f7610: setup +3.2 ps at SS, hold +2.7 ps at FF, shift-mode hold +4.0 ps, 0 router markers); its whole sign-off run (run 8s) had passed 28 checks with none failed when this README was written, with DRC (429 windows), mutants, levels, goals and record still running. Revision B's metal change is made again on both new layouts (runs 9 and 10); its whole sign-off runs have not been made. The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0 stays the last state signed off at every level; the second table below gives its figures. What stays open is listed under [Status](#status).
+**Status of main: partly signed off.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). The partition of revision A is signed off: its whole sign-off run on main's layout ended **SIGNOFF PASS** (run 6s). The top of revision A closes in the flow (commit b1f7610: setup +3.2 ps at SS, hold +2.7 ps at FF, shift-mode hold +4.0 ps, 0 router markers); its whole sign-off run (run 8s) had passed 25 checks with none failed (3 not applicable) when this README was written, with DRC (429 windows), mutants, levels, goals and record still running. Revision B's metal change is made again on both new layouts (runs 9 and 10); its whole sign-off runs have not been made. The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0 stays the last state signed off at every level; the second table below gives its figures. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
@@ -23,7 +23,7 @@ Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), 84.8 mW, drop 0.28% | run 6s |
 | Core clock, top, setup at SS and hold at FF | WNS >= 0 at 909 ps | flow's routed report: setup +3.2 ps, hold +2.7 ps, shift-mode hold +4.0 ps; flat timing across the hierarchy: setup +3.1 ps, hold +2.7 ps (FF); sign-off's `slack`, `corners`, `electrical` and `clocks` checks passed | run 8e, commit b1f7610; `make targets`; run 8s |
 | Top port registers | within 45.45 ps of the mean arrival | farthest 26.0 ps at SS (`make targets`); sign-off `clocks` passed | run 8e |
-| Top sign-off | SIGNOFF PASS | not yet: 28 checks passed and none failed; DRC, mutants, levels, goals and record were still running | run 8s |
+| Top sign-off | SIGNOFF PASS | not yet: 25 checks passed (3 not applicable) and none failed; DRC, mutants, levels, goals and record were still running | run 8s |
 | Partition starting utilization | 58% | **58.25%, missed** (53,750 cells of 8,130.0 um2 in the outline fixed at RTL freeze; listed in `signoff/pending`) | floorplan check, run 6 |
 | Top router markers, slew, load | none | 0 markers; no slew, load or fanout miss with or without case analysis | run 8e |
 | Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
@@ -88,7 +88,7 @@ CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an 
 
 Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
-- Main's top of revision A has no sign-off verdict yet: its whole run (run 8s, commit b1f7610) had passed 28 checks with none failed when this was written; DRC, mutants, levels, goals and record were still running. Revision B's whole sign-off runs of both levels have not been made on main's layouts, and the hand-off has not been collected from them.
+- Main's top of revision A has no sign-off verdict yet: its whole run (run 8s, commit b1f7610) had passed 25 checks with none failed (3 not applicable) when this was written; DRC, mutants, levels, goals and record were still running. Revision B's whole sign-off runs of both levels have not been made on main's layouts, and the hand-off has not been collected from them.
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - The top's hold at FF is thin (+2.7 ps in the flow, +1.3 ps in revision B's), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
