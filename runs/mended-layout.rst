@@ -152,7 +152,12 @@ written (none failed)::
 Not done
 --------
 
-The verdict of run 8s (its DRC, mutants, levels, goals and record had not
+The plain hand-off constraints of the top: ``make handoff`` read
+functional setup at SS back as +10.35 ps against the flow's +3.2 ps, 7.15
+ps beyond the 5 ps bound, with one reference register for both corners;
+a trial with the register nearest the mean at SS alone
+(``HANDOFF_CORNERS=slow``) agreed at SS but read hold at FF as -7.37 ps
+against +2.7 ps. The verdict of run 8s (its DRC, mutants, levels, goals and record had not
 ended when this was written), the whole sign-off runs of revision B at
 both levels on runs 9 and 10, and the hand-off collected from these
 layouts.
