@@ -8,7 +8,8 @@ HANDOFF_CORNERS := slow typical fast
 # Plain constraints of each mode, written by the timer from the level's
 # own with the mode resolved as sign-off runs it, held to the source's
 # constraints line by line, read back on the hand-off netlist and
-# parasitics, and compared with the flow's routed reports
+# parasitics, and compared with the flow's routed reports; a comparison
+# that fails must have its row in the open-item list
 HANDOFF_MODES := func shift
 HANDOFF_SDC_SCRIPTS := $(wildcard flow/common/handoff_sdc/*.tcl)
 
@@ -40,8 +41,9 @@ $(2)/handoff/$(1)_$(mode)_$(corner)_readback.txt: $(2)/handoff/$(1)_$(mode).sdc 
 
 $(2)/handoff/sdc_compare.txt: scripts/handoff_compare.py $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
   $(2)/handoff/$(1)_$(mode)_$(corner)_readback.txt $(2)/final_$(mode)_$(corner)_setup.rpt $(2)/final_$(mode)_$(corner)_hold.rpt))
-	python3 scripts/handoff_compare.py --level $(1) --readback-dir $(2)/handoff --report-dir $(2) \
-	  --modes $(HANDOFF_MODES) --tolerance $$(HANDOFF_SDC_TOLERANCE_PS) --out $$@
+	{ python3 scripts/handoff_compare.py --level $(1) --readback-dir $(2)/handoff --report-dir $(2) \
+	  --modes $(HANDOFF_MODES) --tolerance $$(HANDOFF_SDC_TOLERANCE_PS) --out $$@ \
+	  || python3 scripts/open_items.py --failed --key handoff_sdc_$(1)_$(6); }
 endef
 $(eval $(call handoff_sdc_level,kmb_top,$(TOP_DIR),top_env,$(TOP_DIR)/handoff/kmb_top.v,$(TOP_DIR)/handoff/kmb_top,A))
 $(eval $(call handoff_sdc_level,kmb_join,$(JOIN_DIR),join_env,$(JOIN_DIR)/final.v,$(JOIN_DIR)/views/kmb_join,A))

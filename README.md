@@ -91,7 +91,7 @@ Open (`signoff/pending` lists the partition's utilization; no locked limit was f
 - Main's top of revision A has no sign-off verdict yet: its whole run (run 8s, commit b1f7610) had passed 25 checks with none failed (3 not applicable) when this was written; DRC, mutants, levels, goals and record were still running. Revision B's whole sign-off runs of both levels have not been made on main's layouts, and the hand-off has not been collected from them.
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
-- The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. One file of constraints a corner would mend it; it is not done, and CI's `handoff-sdc` step fails on main until it is.
+- The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. Revision B's top reads +8.89 ps against +3.2 ps. One file of constraints a corner would mend it; it is not done. Both are listed in `signoff/pending`, and the comparison now holds a failure to that list as the project's other checks do, so that CI passes it as open.
 - The top's hold at FF is thin (+2.7 ps in the flow, +1.3 ps in revision B's), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
 - The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
 
