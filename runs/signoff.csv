@@ -26,19 +26,19 @@ kmb_join_revb,synth_cells,53051
 kmb_join_revb,timed_endpoints,57362
 kmb_join_revb,wire_length_um,650241
 kmb_top,bench_chunk_cycles,3842
-kmb_top,cell_area_um2,12871.1
+kmb_top,cell_area_um2,13433.8
 kmb_top,core_area_um2,206121
 kmb_top,die_area_um2,208904
-kmb_top,excepted_endpoints,102
-kmb_top,exceptions,16
-kmb_top,hold_slack_ns,0.008372
+kmb_top,excepted_endpoints,34956
+kmb_top,exceptions,15
+kmb_top,hold_slack_ns,0.006148
 kmb_top,max_delays_ns,10.909
 kmb_top,period_ns,0.909
-kmb_top,power_mw,416.066
-kmb_top,setup_slack_ns,0.003845
-kmb_top,synth_cells,60584
-kmb_top,timed_endpoints,74686
-kmb_top,wire_length_um,924594
+kmb_top,power_mw,417.695
+kmb_top,setup_slack_ns,0.008038
+kmb_top,synth_cells,62643
+kmb_top,timed_endpoints,92431
+kmb_top,wire_length_um,940775
 kmb_top_revb,bench_chunk_cycles,3842
 kmb_top_revb,cell_area_um2,12871.1
 kmb_top_revb,core_area_um2,206121
