@@ -368,12 +368,12 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - ``mended-layout.rst``
    * - kmb_top
      - a7d641e to b1f7610
-     - Mended design, runs 7 to 8e: routed, port registers brought to the mean, last repairs; whole sign-off run 8s started
-     - +3.2 (flow)
+     - Mended design, runs 7 to 8e: routed, port registers brought to the mean, last repairs; whole sign-off run 8s: SIGNOFF PASS, 29 checks
+     - +8.0 (sign-off)
      - 0
-     - +2.7 (flow, FF)
+     - +6.1 (sign-off, FF)
      - 0
-     - 0 router markers
+     - 0 router markers, no DRC marker
      - 13,434
      - ``mended-layout.rst``
    * - kmb_join, kmb_top revision B

@@ -60,6 +60,9 @@ are those of commit 5b64020, and their flow that of commit 87a88ad.
    * - 8e
      - top, with ``5_13_slew`` (commit b1f7610)
      - Slew repaired with no case analysis (4 misses to 0). Routed: setup +3.2 ps at SS, hold +2.7 ps at FF, shift hold +4.0 ps at FF, 0 router markers, no slew, load or fanout miss
+   * - 8s
+     - top whole sign-off run on run 8e's layout, commit b1f7610, 6 jobs, ``--record``
+     - **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable; record written): setup +8.0 ps at SS, hold +6.1 ps at FF, 417.7 mW, drop 0.51%, clock pin slew 56.5 ps at TT, no DRC marker in the 429 windows drawn, coverage 100% / 100%, mutants 100% (control 90%), in 2 h 30 min (the DRC windows ran from 19:26 to 21:18 beside other work)
    * - 9
      - partition revision B, on run 6
      - The metal change made again: setup +7.9 ps, hold +6.0 ps (FF), 0 markers
@@ -138,26 +141,27 @@ before ``5_13_slew``::
     PASS  corners      11 of 11 items passed, 523 s
 
 Run 8s, ``make signoff-kmb_top SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on
-commit b1f7610's layout, the checks that had ended when this record was
-written (none failed)::
+commit b1f7610's layout, some lines and the last::
 
     PASS  electrical   13 of 13 items passed, 1732 s
     PASS  slack        42 of 42 items passed, 1741 s
     PASS  corners      11 of 11 items passed, 1742 s
-    PASS  lvs          7 of 7 items passed, 2016 s
-    PASS  ir           2 of 2 items passed, 3118 s
-    PASS  gatesim      24 of 24 items passed, 4419 s
     PASS  clocks       16 of 16 items passed, 4548 s
+    PASS  mutants      2 of 2 items passed, 7096 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_chunk_cycles=3842 synth_cells=62643 die_area_um2=2.089e+05 core_area_um2=2.0612e+05 cell_area_um2=13434 wire_length_um=9.4077e+05 power_mw=417.7 period_ns=0.909 setup_slack_ns=0.008038 hold_slack_ns=0.006148 timed_endpoints=92431 exceptions=15 excepted_endpoints=34956 max_delays_ns=10.909
+    SIGNOFF PASS kmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Not done
 --------
 
-The plain hand-off constraints of the top: ``make handoff`` read
-functional setup at SS back as +10.35 ps against the flow's +3.2 ps, 7.15
-ps beyond the 5 ps bound, with one reference register for both corners;
-a trial with the register nearest the mean at SS alone
-(``HANDOFF_CORNERS=slow``) agreed at SS but read hold at FF as -7.37 ps
-against +2.7 ps. The verdict of run 8s (its DRC, mutants, levels, goals and record had not
-ended when this was written), the whole sign-off runs of revision B at
-both levels on runs 9 and 10, and the hand-off collected from these
-layouts.
+The plain hand-off constraints of the top: ``make handoff`` (64 files)
+read functional setup at SS back as +10.35 ps against the flow's +3.2 ps,
+7.15 ps beyond the 5 ps bound (revision B's top +8.89 ps), with one
+reference register for both corners; a trial with the register nearest
+the mean at SS alone (``HANDOFF_CORNERS=slow``) agreed at SS but read
+hold at FF as -7.37 ps against +2.7 ps. Both are listed in
+``signoff/pending``. The whole sign-off runs of revision B: the
+partition's was started after run 8s and had not ended when this was
+written, and the top's has not been made.

@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: partly signed off.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). The partition of revision A is signed off: its whole sign-off run on main's layout ended **SIGNOFF PASS** (run 6s). The top of revision A closes in the flow (commit b1f7610: setup +3.2 ps at SS, hold +2.7 ps at FF, shift-mode hold +4.0 ps, 0 router markers); its whole sign-off run (run 8s) had passed 25 checks with none failed (3 not applicable) when this README was written, with DRC (429 windows), mutants, levels, goals and record still running. Revision B's metal change is made again on both new layouts (runs 9 and 10); its whole sign-off runs have not been made. The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0 stays the last state signed off at every level; the second table below gives its figures. What stays open is listed under [Status](#status).
+**Status of main: revision A signed off at both levels; revision B not yet.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10); its whole sign-off runs are not finished (see Status). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, and the top's plain hand-off constraints, which read back up to 7.15 ps from the routed report; both are listed as open. Release 1.0 stays the last state signed off at every level of both revisions; the second table below gives its figures. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
@@ -21,9 +21,9 @@ Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
 | Sustained rate at ten neighbours per voxel | at most 4,096 cycles a chunk | 3,842 cycles (`bench_chunk_cycles`) | partition whole sign-off, run 6s |
 | Core clock, partition, setup at SS with 5% OCV, and hold at FF | WNS >= 0 at 909 ps | setup +12.2 ps, hold +5.5 ps in sign-off (flow +7.9 ps, +6.0 ps) | run 6s, commit 80e9d64 |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), 84.8 mW, drop 0.28% | run 6s |
-| Core clock, top, setup at SS and hold at FF | WNS >= 0 at 909 ps | flow's routed report: setup +3.2 ps, hold +2.7 ps, shift-mode hold +4.0 ps; flat timing across the hierarchy: setup +3.1 ps, hold +2.7 ps (FF); sign-off's `slack`, `corners`, `electrical` and `clocks` checks passed | run 8e, commit b1f7610; `make targets`; run 8s |
+| Core clock, top, setup at SS and hold at FF | WNS >= 0 at 909 ps | sign-off setup +8.0 ps, hold +6.1 ps (FF, both modes); flow's routed report +3.2 ps, +2.7 ps, shift-mode hold +4.0 ps; flat timing across the hierarchy +3.1 ps, +2.7 ps | run 8s; run 8e, commit b1f7610; `make targets` |
 | Top port registers | within 45.45 ps of the mean arrival | farthest 26.0 ps at SS (`make targets`); sign-off `clocks` passed | run 8e |
-| Top sign-off | SIGNOFF PASS | not yet: 25 checks passed (3 not applicable) and none failed; DRC, mutants, levels, goals and record were still running | run 8s |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, faults not applicable; record written with `--record`): 417.7 mW, drop 0.51%, clock pin slew 56.5 ps at TT (60 allowed), coverage 100% / 100%, mutants 100% (control 90%) | run 8s |
 | Partition starting utilization | 58% | **58.25%, missed** (53,750 cells of 8,130.0 um2 in the outline fixed at RTL freeze; listed in `signoff/pending`) | floorplan check, run 6 |
 | Top router markers, slew, load | none | 0 markers; no slew, load or fanout miss with or without case analysis | run 8e |
 | Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
@@ -70,7 +70,7 @@ The RTL was frozen as it stands at commit 0c7629d, this repository's first commi
 
 Commit 5b64020 changes the RTL after the freeze to mend defects D1 to D3 (doc/design_review.rst), and keeps the frozen outline. The top's flow gained stages on the routed design for that layout (commits 2e2f187 and b1f7610, `runs/mended-layout.rst`): a buffer ahead of the port registers of each clock leaf that routing left early, a shift-mode hold repair that leaves the functional inputs alone, a last setup repair that keeps every buffer, hold mends at the data pin where setup has room, and slew repair on the nets that case analysis hides.
 
-Closed in Release 1.0 (commit a77a61c; on main, only the partition of revision A is signed off again):
+Closed in Release 1.0 (commit a77a61c; on main, revision A is signed off again at both levels):
 
 - The specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`).
 - Synthesis, layout to GDS with no router marker, views written one corner a session, and constraints for both modes, at both levels and in both revisions.
@@ -88,7 +88,7 @@ CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an 
 
 Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
-- Main's top of revision A has no sign-off verdict yet: its whole run (run 8s, commit b1f7610) had passed 25 checks with none failed (3 not applicable) when this was written; DRC, mutants, levels, goals and record were still running. Revision B's whole sign-off runs of both levels have not been made on main's layouts, and the hand-off has not been collected from them.
+- Revision B on main's layouts: the partition's whole sign-off run was started after the top's revision A run and had not ended when this was written; the top's whole run has not been made (it needs the partition's passing run for its `levels` check, and takes about two hours here). Sign-off with `--only` on revision B passed `frozen`, `equiv`, `rtl`, `electrical`, `slack` and `corners` at the partition and `frozen` at the top.
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. Revision B's top reads +8.89 ps against +3.2 ps. One file of constraints a corner would mend it; it is not done. Both are listed in `signoff/pending`, and the comparison now holds a failure to that list as the project's other checks do, so that CI passes it as open.
