@@ -123,6 +123,7 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 | `make check-revb-limits`, `make test-revb-limits` | Revision B's own limits from each level's change list and routed databases (gates a change, no cell added, moved, resized or swapped, spare flops on existing leaves and chains), and their bad-input tests |
 | `make handoff-sdc`, `make test-handoff` | The plain hand-off constraints of each level, mode and revision, read back and compared with the routed reports, and their bad-input tests |
 | `make test-mutants` | The survivors of sign-off's mutant draws, each applied to a copy of the RTL and settled by a unit bench or a proof |
+| `make test-unit` | Bad-input runs of the unit benches: each bench run on a copy of its unit with one planted fault, which it must fail and name (`tests/cases/unit/faults.toml`) |
 | `make size-breakdown`, `make size-growth`, `make test-size` | The top's synthesized and routed cells by unit and kind; the count at each RTL change; bad-input tests |
 | `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, for revision A and then revision B, the project's own checks and the hand-off; outside CI. It took 3 h 38 min on 15 cores, and needs 24 GB of swap beside 47 GB of memory |
 
