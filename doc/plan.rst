@@ -543,7 +543,7 @@ The metal change is a script at each level, ``flow/kmb_join/revb.tcl`` and ``flo
 
 In the partition the enable net of the window decode (15 readers) moves from ``u_window.u_revb_tie.u_tie`` to the nearest free spare tie-high cell, 18.2 um away. The tie-low cell stays in place with its output open.
 
-At the top the change takes 21 spare cells from two clusters:
+At the top the change takes 22 spare cells from two clusters:
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +554,13 @@ At the top the change takes 21 spare cells from two clusters:
      - Function
    * - The west column cluster nearest the driver of ``overflow_event``
      - ``core_clk``, an ungated leaf
-     - 3 scan flops, NOR2, OAI21, inverter, BUFx4
-     - Request flop, with next state ``rst_n & (overflow_event | request & ~acknowledge)``, and the acknowledge's two synchronizer stages
+     - 3 scan flops, NOR2, OAI21, inverter, BUFx4, BUFx2
+     - Request flop, with next state ``rst_n & (overflow_event | request & ~acknowledge)``, the acknowledge's two synchronizer stages, and a buffer in the scan link from the second stage to the request flop
    * - The cluster beside ``kmb_regs``
      - ``fabric_clk``, an ungated leaf
      - 4 scan flops, 4 NAND2, 2 AOI21, 2 inverters, BUFx2, BUFx4
      - The request's two synchronizer stages, the acknowledge flop, the sticky bit, the port buffer of ``ahb_hwdata[3]``, the OR into read data bit 3 ahead of its port buffer, and the OR into the next state of ``irq``
 
-The spare flops have only an inverted output, so the sticky bit, the first request stage, the acknowledge flop and the second acknowledge stage hold the inverse of their RTL value. The two clusters stand about 200 um apart. An SDFHx1 output driving that distance reached 377 ps of slew at SS against the 320 ps limit, so a spare BUFx4 drives each crossing wire. The core flops join scan chain 0 and the fabric flops chain 15, each in data order ahead of a flop of the same domain, so that a first synchronizer stage feeds only the second. The script writes the chain list of revision B for the scan shift check.
+The spare flops have only an inverted output, so the sticky bit, the first request stage, the acknowledge flop and the second acknowledge stage hold the inverse of their RTL value. The two clusters stand about 200 um apart. An SDFHx1 output driving that distance reached 377 ps of slew at SS against the 320 ps limit, so a spare BUFx4 drives each crossing wire. The core flops join scan chain 0 and the fabric flops chain 15, each in data order ahead of a flop of the same domain, so that a first synchronizer stage feeds only the second. The core cluster's flops hang on two leaves of revision A's tree, and the scan link from the second acknowledge stage into the request flop, on the later leaf, missed hold at FF by 0.13 ps on main's layout, so a spare BUFx2 sits in that link. The script writes the chain list of revision B for the scan shift check.
 
 The script picks each cluster by query: it takes only clusters whose spare flops sit on a leaf net of the ungated tree of the right clock, and of those the one nearest the logic it serves.

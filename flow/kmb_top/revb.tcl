@@ -233,7 +233,8 @@ proc pick_cluster {block clock point needs} {
 
 set flop SDFHx1_ASAP7_75t_R
 set core_cluster [pick_cluster $block core_clk $overflow_point \
-  [dict create $flop 3 NOR2x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1]]
+  [dict create $flop 3 NOR2x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 \
+    BUFx2_ASAP7_75t_R 1]]
 set fabric_cluster [pick_cluster $block fabric_clk $regs_point \
   [dict create $flop 4 NAND2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 \
     BUFx4_ASAP7_75t_R 1]]
@@ -394,6 +395,15 @@ proc splice_chain {link scan_enable flops} {
   hook $link SI $before
 }
 splice_chain $core_link $core_scan_enable [list $acknowledge_sync1 $acknowledge_sync2 $request]
+# A spare buffer in the scan link from the second acknowledge stage to the
+# request flop: the cluster's flops hang on different leaves of revision
+# A's tree, and on the layout of commit b1f7610 that link missed hold at
+# FF by 0.13 ps in sign-off, the request flop's leaf being the later
+set scan_link_buffer [take_spare $block $core_cluster BUFx2_ASAP7_75t_R]
+set scan_link [new_net $block revb_overflow_scan_link]
+hook $scan_link_buffer A [[$acknowledge_sync2 findITerm QN] getNet]
+hook $scan_link_buffer Y $scan_link
+hook $request SI $scan_link
 splice_chain $fabric_link $fabric_scan_enable [list $request_sync1 $request_sync2 $acknowledge $sticky]
 
 # Write revision A's chain list with the new flops ahead of each link
