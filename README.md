@@ -27,7 +27,7 @@ Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
 | Partition starting utilization | 58% | **58.25%, missed** (53,750 cells of 8,130.0 um2 in the outline fixed at RTL freeze; listed in `signoff/pending`) | floorplan check, run 6 |
 | Top router markers, slew, load | none | 0 markers; no slew, load or fanout miss with or without case analysis | run 8e |
 | Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
-| Revision B, both levels | metal only, signed off | metal change made again (partition: setup +7.9 ps, hold +6.0 ps; top: 21 spare cells, 42 nets routed again, setup +3.2 ps, hold +1.3 ps); own limits pass (`make check-revb-limits`); whole sign-off runs not made | runs 9 and 10 |
+| Revision B, both levels | metal only, signed off | metal change made again (partition: setup +7.9 ps, hold +6.0 ps; top: 22 spare cells, 43 nets routed again, setup +3.2 ps, hold +2.7 ps); own limits pass (`make check-revb-limits`); whole sign-off runs not made | runs 9, 10 and 10b |
 | Size (estimates) | partition about 55,000, top about 60,600 | partition 53,750, top 62,643 synthesized standard cells | runs 6 and 7 |
 
 ### Release 1.0
@@ -92,7 +92,7 @@ Open (`signoff/pending` lists the partition's utilization; no locked limit was f
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. Revision B's top reads +8.89 ps against +3.2 ps. One file of constraints a corner would mend it; it is not done. Both are listed in `signoff/pending`, and the comparison now holds a failure to that list as the project's other checks do, so that CI passes it as open.
-- The top's hold at FF is thin (+2.7 ps in the flow, +1.3 ps in revision B's), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
+- The top's hold at FF is thin in the flow (+2.7 ps in both revisions; +6.1 ps in revision A's sign-off), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
 - The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
 
 - Mutants 92 (partition, control draw) and 106 (top, control draw) survive. Their proofs found that a core reset copies a stale register into the output through the clock gates that the reset opens, so both change data while valid is low, which the interface leaves free, so a test at the ports may not judge it, and no proof settles them (`runs/mutants.rst`). Mutant 106 is proved to change no valid beat; the same proof of 92 was undecided.
