@@ -377,11 +377,11 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - 13,434
      - ``mended-layout.rst``
    * - kmb_join, kmb_top revision B
-     - b1f7610
-     - Mended design, runs 9 and 10: metal change made again; no whole sign-off run
+     - b1f7610, fd8f8bd
+     - Mended design, runs 9, 10 and 10b: metal change made again; the top's scan link buffered after sign-off's slack check found a 0.13 ps hold miss on run 10
      - +7.9, +3.2 (flow)
      - 0
-     - +6.0, +1.3 (flow, FF)
+     - +6.0, +2.7 (flow, FF)
      - 0
      - 0 router markers
      - \-
