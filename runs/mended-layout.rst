@@ -71,7 +71,7 @@ are those of commit 5b64020, and their flow that of commit 87a88ad.
      - The metal change made again with the same 21 spare cells (7 flops, 14 gates) in two clusters, 42 nets routed again: setup +3.2 ps, hold +1.3 ps (FF, both modes), 0 markers. Sign-off ``--only frozen,electrical,slack,corners,clocks``: frozen, electrical and corners passed; slack failed on one endpoint, hold -0.13 ps at FF in both modes from ``spare_8_20/QN`` to ``spare_8_1/SI``, the scan link from the second acknowledge stage (leaf 115) into the request flop (leaf 103)
    * - 10b
      - top revision B, commit fd8f8bd (the scan-link buffer), on run 8e
-     - A spare BUFx2 in that scan link: 22 spare cells (7 flops, 15 gates), 43 nets routed again, setup +3.2 ps, hold +2.7 ps (FF, both modes), 0 markers; ``make check-scan-revb`` and ``make check-revb-limits`` pass
+     - A spare BUFx2 in that scan link: 22 spare cells (7 flops, 15 gates), 43 nets routed again, setup +3.2 ps, hold +2.7 ps (FF, both modes), 0 markers; ``make check-scan-revb`` and ``make check-revb-limits`` pass. Sign-off ``--only frozen,electrical,slack,corners,clocks``: frozen, electrical, slack (42 of 42) and corners passed
 
 Findings
 --------

@@ -88,7 +88,7 @@ CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an 
 
 Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
-- Revision B on main's layouts: the partition's whole sign-off run was started after the top's revision A run and had not ended when this was written; the top's whole run has not been made (it needs the partition's passing run for its `levels` check, and takes about two hours here). Sign-off with `--only` on revision B passed `frozen`, `equiv`, `rtl`, `electrical`, `slack` and `corners` at the partition and `frozen` at the top.
+- Revision B on main's layouts: the partition's whole sign-off run was started after the top's revision A run and had not ended when this was written; the top's whole run has not been made (it needs the partition's passing run for its `levels` check, and takes about two hours here). Sign-off with `--only` on revision B's top (run 10b) passed `frozen`, `electrical`, `slack` and `corners`; on run 10 its `slack` check had found one hold miss of 0.13 ps in a scan link between two spare flops, which a spare buffer mended (commit fd8f8bd).
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. Revision B's top reads +8.89 ps against +3.2 ps. One file of constraints a corner would mend it; it is not done. Both are listed in `signoff/pending`, and the comparison now holds a failure to that list as the project's other checks do, so that CI passes it as open.
