@@ -66,6 +66,9 @@ are those of commit 5b64020, and their flow that of commit 87a88ad.
    * - 9
      - partition revision B, on run 6
      - The metal change made again: setup +7.9 ps, hold +6.0 ps (FF), 0 markers
+   * - 9s
+     - partition revision B whole sign-off run on run 9's layout, 8 jobs
+     - **SIGNOFF PASS**, 30 checks passed (antenna, rebuilt, levels and faults not applicable): setup +12.2 ps, hold +5.5 ps, 84.38 mW, in 48 min
    * - 10
      - top revision B, on run 8e and run 9's views
      - The metal change made again with the same 21 spare cells (7 flops, 14 gates) in two clusters, 42 nets routed again: setup +3.2 ps, hold +1.3 ps (FF, both modes), 0 markers. Sign-off ``--only frozen,electrical,slack,corners,clocks``: frozen, electrical and corners passed; slack failed on one endpoint, hold -0.13 ps at FF in both modes from ``spare_8_20/QN`` to ``spare_8_1/SI``, the scan link from the second acknowledge stage (leaf 115) into the request flop (leaf 103)
@@ -135,6 +138,12 @@ layout, last lines::
     figures: bench_chunk_cycles=3842 synth_cells=53750 die_area_um2=26321 core_area_um2=25194 cell_area_um2=10326 wire_length_um=6.5579e+05 power_mw=84.76 period_ns=0.909 setup_slack_ns=0.012192 hold_slack_ns=0.005487 timed_endpoints=57362 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS kmb_join: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run 9s, ``make signoff-kmb_join_revb SIGNOFF_JOBS=8``, last lines::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_chunk_cycles=3842 synth_cells=52960 die_area_um2=26321 core_area_um2=25194 cell_area_um2=10326 wire_length_um=6.558e+05 power_mw=84.378 period_ns=0.909 setup_slack_ns=0.012195 hold_slack_ns=0.005487 timed_endpoints=57362 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS kmb_join_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Run 8d, ``signoff run signoff/kmb_top.toml --only timing`` on the layout
 before ``5_13_slew``::
 
@@ -165,6 +174,5 @@ read functional setup at SS back as +10.35 ps against the flow's +3.2 ps,
 reference register for both corners; a trial with the register nearest
 the mean at SS alone (``HANDOFF_CORNERS=slow``) agreed at SS but read
 hold at FF as -7.37 ps against +2.7 ps. Both are listed in
-``signoff/pending``. The whole sign-off runs of revision B: the
-partition's was started after run 8s and had not ended when this was
-written, and the top's has not been made.
+``signoff/pending``. The whole sign-off run of revision B's top (run
+10b's layout); only its ``--only`` checks above were made.

@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: revision A signed off at both levels; revision B not yet.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10b); its whole sign-off runs are not finished (see Status). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, and the top's plain hand-off constraints, which read back up to 7.15 ps from the routed report; both are listed as open. Release 1.0 stays the last state signed off at every level of both revisions; the second table below gives its figures. What stays open is listed under [Status](#status).
+**Status of main: signed off but for revision B's top.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10b); revision B's partition is signed off (run 9s, **SIGNOFF PASS**, 30 checks), and revision B's top has had no whole sign-off run (see Status). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, and the top's plain hand-off constraints, which read back up to 7.15 ps from the routed report; both are listed as open. Release 1.0 stays the last state signed off at every level of both revisions together; the second table below gives its figures. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
@@ -27,7 +27,7 @@ Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
 | Partition starting utilization | 58% | **58.25%, missed** (53,750 cells of 8,130.0 um2 in the outline fixed at RTL freeze; listed in `signoff/pending`) | floorplan check, run 6 |
 | Top router markers, slew, load | none | 0 markers; no slew, load or fanout miss with or without case analysis | run 8e |
 | Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
-| Revision B, both levels | metal only, signed off | metal change made again (partition: setup +7.9 ps, hold +6.0 ps; top: 22 spare cells, 43 nets routed again, setup +3.2 ps, hold +2.7 ps); own limits pass (`make check-revb-limits`); whole sign-off runs not made | runs 9, 10 and 10b |
+| Revision B, both levels | metal only, signed off | partition **SIGNOFF PASS**, 30 checks, setup +12.2 ps, hold +5.5 ps; top: 22 spare cells, 43 nets routed again, flow setup +3.2 ps, hold +2.7 ps, sign-off `frozen`, `electrical`, `slack`, `corners` passed with `--only`, no whole run; own limits pass (`make check-revb-limits`) | runs 9, 9s, 10 and 10b |
 | Size (estimates) | partition about 55,000, top about 60,600 | partition 53,750, top 62,643 synthesized standard cells | runs 6 and 7 |
 
 ### Release 1.0
@@ -88,7 +88,7 @@ CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an 
 
 Open (`signoff/pending` lists the partition's utilization and the tops' hand-off constraints; no locked limit was found to misstate the requirements):
 
-- Revision B on main's layouts: the partition's whole sign-off run was started after the top's revision A run and had not ended when this was written; the top's whole run has not been made (it needs the partition's passing run for its `levels` check, and takes about two hours here). Sign-off with `--only` on revision B's top (run 10b) passed `frozen`, `electrical`, `slack` and `corners`; on run 10 its `slack` check had found one hold miss of 0.13 ps in a scan link between two spare flops, which a spare buffer mended (commit fd8f8bd).
+- Revision B's top on main's layout has had no whole sign-off run (about two and a half hours here, after revision B's partition passed, run 9s). Sign-off with `--only` on revision B's top (run 10b) passed `frozen`, `electrical`, `slack` and `corners`; on run 10 its `slack` check had found one hold miss of 0.13 ps in a scan link between two spare flops, which a spare buffer mended (commit fd8f8bd).
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main; `make handoff` wrote its 64 files, with the comparison below listed as open. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. Revision B's top reads +8.89 ps against +3.2 ps. One file of constraints a corner would mend it; it is not done. Both are listed in `signoff/pending`, and the comparison now holds a failure to that list as the project's other checks do, so that CI passes it as open.
