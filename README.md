@@ -70,7 +70,7 @@ The RTL was frozen as it stands at commit 0c7629d, this repository's first commi
 
 Commit 5b64020 changes the RTL after the freeze to mend defects D1 to D3 (doc/design_review.rst), and keeps the frozen outline. The top's flow gained stages on the routed design for that layout (commits 2e2f187 and b1f7610, `runs/mended-layout.rst`): a buffer ahead of the port registers of each clock leaf that routing left early, a shift-mode hold repair that leaves the functional inputs alone, a last setup repair that keeps every buffer, hold mends at the data pin where setup has room, and slew repair on the nets that case analysis hides.
 
-Closed in Release 1.0 (commit a77a61c; on main, revision A is signed off again at both levels):
+Closed in Release 1.0 (commit a77a61c; on main, revision A at both levels and revision B's partition are signed off again):
 
 - The specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`).
 - Synthesis, layout to GDS with no router marker, views written one corner a session, and constraints for both modes, at both levels and in both revisions.
