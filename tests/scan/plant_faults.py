@@ -37,10 +37,42 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
 
 
+# Output pins of the kit's cells, by which a driver is found
+OUTPUT_PINS = ("Y", "Q", "QN", "H", "L", "CON", "SN")
+
+
 class Netlist:
     def __init__(self, text):
         self.text = text
         self.new_nets = []
+        self.resolved = []
+
+    # A name may refer to the layout's own names, which change with each
+    # run: "@INSTANCE/PIN" is the net on that pin, and "@driver:NET" is the
+    # instance whose output drives NET (a port or a wire)
+    def resolve(self, name):
+        if name.startswith("@driver:"):
+            net = name[len("@driver:"):]
+            forms = "|".join(re.escape(form) for form in {net, escaped(net).strip()})
+            found = []
+            for match in re.finditer(rf"\.(?:{'|'.join(OUTPUT_PINS)})\( *(?:{forms}) *\)", self.text):
+                header = self.text[self.text.rindex(";", 0, match.start()) + 1:match.start()]
+                words = re.match(r"\s*\S+\s+(\\\S+|\S+)\s*\(", header)
+                if not words:
+                    raise FaultError(f"cannot read the statement that drives {net}")
+                found.append(words.group(1).lstrip("\\"))
+            if len(found) != 1:
+                raise FaultError(f"driver of {net} found {len(found)} times")
+            self.resolved.append(f"{name} = {found[0]}")
+            return found[0]
+        if name.startswith("@"):
+            instance, _, pin = name[1:].rpartition("/")
+            _, pins, _, _ = self.statement(instance)
+            if not pins.get(pin, "").strip():
+                raise FaultError(f"{instance} has no net on pin {pin}")
+            self.resolved.append(f"{name} = {pins[pin].strip()}")
+            return pins[pin].strip().lstrip("\\")
+        return name
 
     # Find one instance statement: cell, name, connections and its span
     def statement(self, instance):
@@ -74,6 +106,7 @@ class Netlist:
         kind = edit[0]
         if kind == "connect":
             _, instance, pin, net = edit
+            instance, net = self.resolve(instance), self.resolve(net)
             cell, pins, start, end = self.statement(instance)
             if pin not in pins:
                 raise FaultError(f"{instance} has no connection on pin {pin}")
@@ -81,11 +114,13 @@ class Netlist:
             self.write_statement(cell, instance, pins, start, end)
         elif kind == "add":
             _, cell, instance, pins = edit
+            pins = {pin: self.resolve(net) for pin, net in pins.items()}
             if re.search(rf"(?m)^ *\S+ +{re.escape(escaped(instance))} *\(", self.text):
                 raise FaultError(f"instance {instance} already exists")
             self.write_statement(cell, instance, {pin: self.net(net) for pin, net in pins.items()})
         elif kind == "replace":
             _, instance, cell, pins = edit
+            pins = {pin: self.resolve(net) for pin, net in pins.items()}
             _, _, start, end = self.statement(instance)
             self.write_statement(cell, instance, {pin: self.net(net) for pin, net in pins.items()}, start, end)
 
@@ -132,6 +167,9 @@ def main():
         words = [word if isinstance(word, str) else " ".join(f"{pin}={net}" for pin, net in word.items())
                  for word in edit]
         print(f"plant: {args.case}: {' '.join(words)}")
+        for line in netlist.resolved:
+            print(f"plant: {args.case}:   {line}")
+        netlist.resolved.clear()
     netlist.declare()
     with open(args.out, "w") as file:
         file.write(netlist.text)
