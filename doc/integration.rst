@@ -278,7 +278,7 @@ Hand-off views
    * - SPEF
      - Extracted parasitics of the top level and of the partition, one file a corner
    * - SDC
-     - Plain constraints of the ``func`` and ``shift`` modes, with the port budgets above (see Timing constraints)
+     - Plain constraints of the ``func`` and ``shift`` modes, one file a corner, with the port budgets above (see Timing constraints)
 
 The files, in ``build/handoff/A`` for revision A and ``build/handoff/B`` for revision B:
 
@@ -297,9 +297,9 @@ The files, in ``build/handoff/A`` for revision A and ``build/handoff/B`` for rev
      - Timing views of the top level, one corner each
    * - ``kmb_top_slow.spef``, ``kmb_top_typical.spef``, ``kmb_top_fast.spef``
      - Parasitics of the top level's wires, one corner each
-   * - ``kmb_top_func.sdc``, ``kmb_top_shift.sdc``
-     - Plain constraints of the two modes (section Timing constraints)
-   * - ``kmb_top_func_contents.txt``, ``kmb_top_shift_contents.txt``
+   * - ``kmb_top_<mode>_<corner>.sdc``
+     - Plain constraints of the modes ``func`` and ``shift`` at the ``slow``, ``typical`` and ``fast`` corners, one file each (section Timing constraints)
+   * - ``kmb_top_<mode>_<corner>_contents.txt``
      - Count of each kind of constraint in the plain file, and the reference register of each port budget
    * - ``sdc_compare.txt``
      - Worst setup and hold slack of each plain file read back, beside the flow's routed report
@@ -307,7 +307,7 @@ The files, in ``build/handoff/A`` for revision A and ``build/handoff/B`` for rev
      - GDS, abstract and netlist of the partition
    * - ``kmb_join/kmb_join_<corner>.lib``, ``kmb_join/kmb_join_<corner>.spef``
      - Timing views and parasitics of the partition, for the slow, typical and fast corners
-   * - ``kmb_join/kmb_join_func.sdc``, ``kmb_join/kmb_join_shift.sdc``, their ``_contents.txt`` and ``kmb_join/sdc_compare.txt``
+   * - ``kmb_join/kmb_join_<mode>_<corner>.sdc``, their ``_contents.txt`` and ``kmb_join/sdc_compare.txt``
      - Plain constraints of the partition, as for the top
    * - ``revb_changes.txt``, ``kmb_join/revb_changes.txt`` (B only)
      - The spare cells that the change took and the nets that it changed, at each level
@@ -340,16 +340,16 @@ Each level has its own constraints for each mode, which the layout flow and sign
    * - ``build/kmb_top/handoff/kmb_top_view_<corner>.sdc``, ``build/kmb_join/views/kmb_join_<corner>.sdc``
      - The sessions that write the Liberty views
      - The functional constraints without ``set_driving_cell``
-   * - ``kmb_top_func.sdc``, ``kmb_top_shift.sdc``, ``kmb_join/kmb_join_func.sdc`` and ``kmb_join/kmb_join_shift.sdc`` under ``build/handoff/A`` and ``build/handoff/B``
+   * - ``kmb_top_<mode>_<corner>.sdc`` and ``kmb_join/kmb_join_<mode>_<corner>.sdc`` under ``build/handoff/A`` and ``build/handoff/B``
      - Your timer
-     - Plain SDC, one file for each level, mode and revision
+     - Plain SDC, one file for each level, mode, corner and revision
 
-A plain file is written by the timer (``write_sdc``) in a session that reads the routed database with the slow and fast cells and the hand-off parasitics of both corners, and the level's own constraints with ``SIGNOFF_MODE`` set to the mode, as sign-off sets it. It holds no Tcl variable, branch or helper. Its contents are:
+A plain file is written by the timer (``write_sdc``) in a session that reads the routed database with one corner's cells and hand-off parasitics alone, and the level's own constraints with ``SIGNOFF_MODE`` set to the mode, as sign-off sets it. It holds no Tcl variable, branch or helper. Its contents are:
 
 - The clocks, their uncertainty (27 ps setup, 8 ps hold) and propagated clocks.
 - The derates (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAM's cells).
 - Case analysis. At the top, ``scan_en`` and ``test_mode`` are held at 0 in ``func``, and ``test_mode`` at 1 in ``shift``, where ``scan_en`` has an input delay of half the period against each clock instead. At the partition they are held at 1 in ``shift``, and ``func`` holds neither, because the partition times its scan ports at the functional clock as its layout does.
-- Port delays with ``-reference_pin``: the budget counts from the clock arrival at one named register, the register whose larger distance from the mean arrival, over the slow and the fast corner, is the smallest. The registers are named in the summary that ``make handoff`` collects beside each plain file (``kmb_top_func_contents.txt`` and so on), with the count of each kind of constraint. ``core_rst_n`` alone has a plain delay of 0 at its pin, because its bound ignores clock latency.
+- Port delays with ``-reference_pin``: the budget counts from the clock arrival at one named register, the register nearest the mean arrival at the file's corner, so that the register differs between the corners' files. Read each corner's file with that corner's cells and parasitics. The registers are named in the summary that ``make handoff`` collects beside each plain file (``kmb_top_func_slow_contents.txt`` and so on), with the count of each kind of constraint. ``core_rst_n`` alone has a plain delay of 0 at its pin, because its bound ignores clock latency.
 - The exceptions, each under the comment that gives its reason in the level's own constraints, with that file's name and line.
 - The loads (5 fF) and driving cells (``BUFx4_ASAP7_75t_L``). The driving cell names no library, so that it binds to the cells of whichever corner you load.
 
@@ -359,9 +359,9 @@ Times are in ps and capacitance in fF, and the file begins with ``set_units`` to
 
 - Every constraint of the level's own file, as the timer ran it, must be in the plain file and no other. Both are listed one line for each constrained object and compared line by line. A missing, changed or new constraint fails, and so does an exception without a reason.
 - The file must load in a Tcl interpreter that knows only the constraint commands, the object queries and ``list``. A ``source``, a variable or a branch fails.
-- The file is read back in a fresh timing session on the hand-off netlist and parasitics, one corner at a time, with the top's partitions as their Liberty views. Its worst setup and hold slack at the slow and fast corners must be within 5 ps of the flow's routed reports.
+- The file is read back in a fresh timing session on the hand-off netlist and its corner's parasitics, with the top's partitions as their Liberty views. The worst setup and hold slack of the slow and fast files must be within 5 ps of the flow's routed reports of the same corner. The flow writes no report at the typical corner, so the typical file is read back and not compared.
 
-The 5 ps allow for the choice of reference register. Each of the flow's reports takes the register nearest the mean at its own corner, and registers at the same mean arrival differ by a few picoseconds in their late or early arrival alone. The worst slacks of the plain files, read back at commit 97c4fcf (``runs/handoff.rst``, which also gives the flow's figures beside them), are in ps:
+Each file counts its port budgets from the register that the flow's report of the same corner takes, and the two agreed within 0.05 ps. The worst slacks of the plain files, read back on main's layouts (``runs/handoff.rst``, section One file a corner, which also gives the flow's figures beside them), are in ps:
 
 .. list-table::
    :header-rows: 1
@@ -372,13 +372,13 @@ The 5 ps allow for the choice of reference register. Each of the flow's reports 
      - ``shift`` setup at SS
      - ``shift`` hold at FF
    * - ``kmb_top``, A and B
-     - 2.27
-     - 5.85
-     - 1,068.1
-     - 8.51
+     - 3.16
+     - 2.70
+     - 1,254.6
+     - 3.99
    * - ``kmb_join``, A and B
-     - 11.80
-     - 6.75
-     - 9,102.8
-     - 6.75
+     - 7.89 (B 7.90)
+     - 6.04
+     - 9,098.9
+     - 6.04
 

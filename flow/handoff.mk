@@ -5,42 +5,47 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
 
-# Plain constraints of each mode, written by the timer from the level's
-# own with the mode resolved as sign-off runs it, held to the source's
-# constraints line by line, read back on the hand-off netlist and
-# parasitics, and compared with the flow's routed reports; a comparison
-# that fails must have its row in the open-item list
+# Plain constraints of each mode and corner, written by the timer from the
+# level's own with the mode resolved as sign-off runs it and one corner
+# loaded, held to the source's constraints line by line, read back on the
+# hand-off netlist and parasitics, and compared with the flow's routed
+# reports at the slow and fast corners (the flow writes none at the
+# typical one); a comparison that fails must have its row in the open-item
+# list
 HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNERS := slow typical fast
 HANDOFF_SDC_SCRIPTS := $(wildcard flow/common/handoff_sdc/*.tcl)
 
 # Largest difference between a worst slack read back and the flow's, in ps.
-# The flow's reports count the port budgets from the register nearest the
-# mean clock arrival at their own corner, and the plain files from one
-# register for both corners, which moved the worst slacks by up to 4.6 ps
-# (runs/handoff.rst).
+# A file written with one corner loaded counts the port budgets from the
+# register nearest that corner's mean clock arrival, as the flow's report
+# of that corner does (runs/handoff.rst).
 HANDOFF_SDC_TOLERANCE_PS ?= 5.0
 
 # Rules of one level (arguments: level, level folder, its environment,
 # hand-off netlist, parasitics without the corner, revision)
 define handoff_sdc_level
-$(2)/handoff/$(1)_%.sdc $(2)/handoff/$(1)_%_contents.txt: $(2)/6_final.odb $(5)_slow.spef $(5)_fast.spef \
-  constraints/$(1)_%.sdc $(HANDOFF_SDC_SCRIPTS)
-	$$(call timed,$(2)/handoff,sdc_$$*,$$($(3)) SDC_FILE=constraints/$(1)_$$*.sdc HANDOFF_MODE=$$* \
-	  HANDOFF_PREFIX=$(2)/handoff/$(1)_$$* HANDOFF_SLOW_SPEF=$(5)_slow.spef HANDOFF_FAST_SPEF=$(5)_fast.spef \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),
+$(2)/handoff/$(1)_$(mode)_$(corner).sdc $(2)/handoff/$(1)_$(mode)_$(corner)_contents.txt: $(2)/6_final.odb \
+  $(5)_$(corner).spef constraints/$(1)_$(mode).sdc $(HANDOFF_SDC_SCRIPTS)
+	$$(call timed,$(2)/handoff,sdc_$(mode)_$(corner),$$($(3)) SDC_FILE=constraints/$(1)_$(mode).sdc HANDOFF_MODE=$(mode) \
+	  HANDOFF_CORNER=$(corner) HANDOFF_PREFIX=$(2)/handoff/$(1)_$(mode)_$(corner) HANDOFF_SPEF=$(5)_$(corner).spef \
 	  $$(PNR_RUN) flow/common/handoff_sdc/write.tcl)
-	tclsh flow/common/handoff_sdc/plain.tcl --raw $(2)/handoff/$(1)_$$*.raw.sdc --source $(2)/handoff/$(1)_$$*.source.txt \
-	  --reasons $(2)/handoff/$(1)_$$*.reasons.txt --from constraints/$(1)_$$*.sdc \
-	  --title "$(1) $$* constraints, revision $(6)" --out $(2)/handoff/$(1)_$$*.sdc --summary $(2)/handoff/$(1)_$$*_contents.txt
+	tclsh flow/common/handoff_sdc/plain.tcl --raw $(2)/handoff/$(1)_$(mode)_$(corner).raw.sdc \
+	  --source $(2)/handoff/$(1)_$(mode)_$(corner).source.txt --reasons $(2)/handoff/$(1)_$(mode)_$(corner).reasons.txt \
+	  --from constraints/$(1)_$(mode).sdc --title "$(1) $(mode) constraints at the $(corner) corner, revision $(6)" \
+	  --out $(2)/handoff/$(1)_$(mode)_$(corner).sdc --summary $(2)/handoff/$(1)_$(mode)_$(corner)_contents.txt
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,
-$(2)/handoff/$(1)_$(mode)_$(corner)_readback.txt: $(2)/handoff/$(1)_$(mode).sdc $(4) $(5)_$(corner).spef $(HANDOFF_SDC_SCRIPTS)
+$(2)/handoff/$(1)_$(mode)_$(corner)_readback.txt: $(2)/handoff/$(1)_$(mode)_$(corner).sdc $(4) $(5)_$(corner).spef \
+  $(HANDOFF_SDC_SCRIPTS)
 	$$(call timed,$(2)/handoff,readback_$(mode)_$(corner),$$($(3)) HANDOFF_CORNER=$(corner) \
-	  HANDOFF_SDC=$(2)/handoff/$(1)_$(mode).sdc HANDOFF_FIGURES=$$@ HANDOFF_NETLIST=$(4) HANDOFF_SPEF=$(5)_$(corner).spef \
-	  $$(PNR_RUN) flow/common/handoff_sdc/read_back.tcl)
+	  HANDOFF_SDC=$(2)/handoff/$(1)_$(mode)_$(corner).sdc HANDOFF_FIGURES=$$@ HANDOFF_NETLIST=$(4) \
+	  HANDOFF_SPEF=$(5)_$(corner).spef $$(PNR_RUN) flow/common/handoff_sdc/read_back.tcl)
 ))
 
-$(2)/handoff/sdc_compare.txt: scripts/handoff_compare.py $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
-  $(2)/handoff/$(1)_$(mode)_$(corner)_readback.txt $(2)/final_$(mode)_$(corner)_setup.rpt $(2)/final_$(mode)_$(corner)_hold.rpt))
+$(2)/handoff/sdc_compare.txt: scripts/handoff_compare.py $(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(2)/handoff/$(1)_$(mode)_$(corner)_readback.txt) \
+  $(foreach corner,slow fast,$(2)/final_$(mode)_$(corner)_setup.rpt $(2)/final_$(mode)_$(corner)_hold.rpt))
 	{ python3 scripts/handoff_compare.py --level $(1) --readback-dir $(2)/handoff --report-dir $(2) \
 	  --modes $(HANDOFF_MODES) --tolerance $$(HANDOFF_SDC_TOLERANCE_PS) --out $$@ \
 	  || python3 scripts/open_items.py --failed --key handoff_sdc_$(1)_$(6); }
@@ -70,11 +75,13 @@ handoff: $(call handoff_files,$(TOP_DIR),$(JOIN_DIR)) $(call handoff_files,$(TOP
 	  out=$(HANDOFF_DIR)/$$revision; mkdir -p $$out/kmb_join; \
 	  cp $$top/final.gds $$out/kmb_top.gds; \
 	  cp $$top/handoff/kmb_top.lef $$top/handoff/kmb_top.v $$top/handoff/kmb_top_*.lib $$top/handoff/kmb_top_*.spef $$out/; \
-	  cp $(foreach mode,$(HANDOFF_MODES),$$top/handoff/kmb_top_$(mode).sdc $$top/handoff/kmb_top_$(mode)_contents.txt) \
+	  cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	    $$top/handoff/kmb_top_$(mode)_$(corner).sdc $$top/handoff/kmb_top_$(mode)_$(corner)_contents.txt)) \
 	    $$top/handoff/sdc_compare.txt $$out/; \
 	  cp $$join/final.gds $$out/kmb_join/kmb_join.gds; cp $$join/final.v $$out/kmb_join/kmb_join.v; \
 	  cp $$join/views/kmb_join.lef $$join/views/kmb_join_*.lib $$join/views/kmb_join_*.spef $$out/kmb_join/; \
-	  cp $(foreach mode,$(HANDOFF_MODES),$$join/handoff/kmb_join_$(mode).sdc $$join/handoff/kmb_join_$(mode)_contents.txt) \
+	  cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	    $$join/handoff/kmb_join_$(mode)_$(corner).sdc $$join/handoff/kmb_join_$(mode)_$(corner)_contents.txt)) \
 	    $$join/handoff/sdc_compare.txt $$out/kmb_join/; \
 	done
 	cp $(REVB_DIR)/xor_kmb_join.txt $(REVB_DIR)/xor_kmb_top.txt $(REVB_DIR)/spare_map_*.svg $(REVB_DIR)/spare_map_*.png \

@@ -400,8 +400,8 @@ Release and check records
      - a77a61c
      - ``make signoff`` on a clean clone with ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the own checks, the targets and the hand-off (64 files), in 3 h 38 min; memory and swap peaked at 70.9 GB
    * - handoff.rst
-     - 97c4fcf; collected again in the release run
-     - Plain hand-off constraints of each level, mode and revision, read back within 4.6 ps of the routed reports
+     - 97c4fcf; collected again in the release run; section One file a corner on main's layouts
+     - Plain hand-off constraints of each level, mode and revision, read back within 4.6 ps of the routed reports; on main's layouts one file a corner as well (24), read back within 0.05 ps
    * - revb.rst, section Own limits
      - 15fd485
      - Revision B's own limits (partition 1 spare cell, top 21 with 7 flops; nothing added, moved, resized or swapped), 54 bad-input cases

@@ -103,10 +103,50 @@ The top's functional file with the ``-max`` input delay of ``egress_tready`` rem
 
 ``make test-handoff`` (``tests/handoff/run_tests.sh``, cases in ``tests/cases/handoff``) runs 19 small cases in about one second. The writer's last step fails on a lost port delay, a lost derate, a changed period, an added exception, an exception without a reason, a ``source``, a branch on the environment, a variable, a read of the environment, an unfinished command and a missing file. The comparison fails on a missing or unparsable report, a difference beyond the tolerance, a missing read-back and a missing or non-numeric figure. All 19 pass.
 
+One file a corner
+-----------------
+
+On main's layouts (top of commit b1f7610, revision B's top of commit fd8f8bd, partition of commit 5b64020's RTL) the single reference register no longer fitted the top: the clock buffers ahead of the port registers (stage 5_2_port_skew) moved the mean clock arrivals of the slow and fast corners apart, and the top's functional file read setup at SS back as +10.35 ps against the flow's +3.2 ps (revision B +8.89 ps), beyond the 5 ps. A register chosen at SS alone read hold at FF 10.07 ps from the flow's figure instead, as the trial above had foreseen.
+
+The writer now loads one corner alone and writes one file for each level, mode, corner and revision (``flow/handoff.mk``, ``HANDOFF_SDC_CORNERS`` = slow, typical and fast; 24 files). Each file's port budgets then count from the register that the flow's report of that corner takes. ``make THREADS=4 handoff-sdc`` was run on those layouts with the sign-off of revision B's top running beside it (about 4 minutes for all 24 files, 5 to 7 s to write each and 3 to 5 s to read each back). Every file holds all the constraints of its source and nothing else (top ``func`` 1,704, ``shift`` 1,702; partition as before). The comparisons, flow / plain in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup at SS
+     - Hold at FF
+     - Setup at FF
+     - Hold at SS
+   * - ``kmb_top`` ``func``, A and B
+     - 3.2 / 3.16
+     - 2.7 / 2.70
+     - 121.0 / 120.98
+     - 7.3 / 7.32
+   * - ``kmb_top`` ``shift``, A and B
+     - 1,254.6 / 1,254.60
+     - 4.0 / 3.99
+     - 1,558.5 / 1,558.50
+     - 11.7 / 11.69
+   * - ``kmb_join`` ``func``, A (B)
+     - 7.9 / 7.89 (7.90)
+     - 6.0 / 6.04
+     - 270.7 / 270.72 (270.73)
+     - 28.8 / 28.85
+   * - ``kmb_join`` ``shift``, A (B)
+     - 9,098.9 / 9,098.89 (9,098.90)
+     - 6.0 / 6.04
+     - 9,361.7 / 9,361.72 (9,361.73)
+     - 28.8 / 28.85
+
+The largest difference is 0.05 ps, and all four comparisons pass; the open items ``handoff_sdc_kmb_top_A`` and ``handoff_sdc_kmb_top_B`` are closed. The registers differ by corner: at the top's ``func``, ``core_clk`` counts from ``u_front.u_run_sort.g_layer[8].g_stage.stage_q[10][32]`` at SS, ``u_front.u_bcast.g_slot[2].data_q[98]`` at TT and ``u_front.u_run_sort.g_layer[6].g_stage.stage_q[7][27]`` at FF.
+
+The typical files are read back and not compared, as the flow writes no typical report. Read back, they gave: top ``func`` setup +83.26 ps and hold +4.46 ps, ``shift`` +1,446.99 and +6.22 ps; partition ``func`` +179.81 and +16.42 ps, ``shift`` +9,270.81 and +16.42 ps, in both revisions. Sign-off's whole runs read the partition at TT as +179.27 and +16.18 ps (runs 6s and 9s), and revision A's top as +81.19 and +8.47 ps (run 8s): the top's hold at TT reads 4.0 ps less on the plain file than in sign-off, as the top's flow figures also read less than sign-off's at SS and FF.
+
 Not done
 --------
 
 - At commit 97c4fcf, ``make handoff`` was not run as it stands, because make took the top's GDS and revision B's metal change as out of date by their dates. The release run (``runs/release.rst``, commit a77a61c) then ran it whole on a clean clone, after both revisions' flows: it collected 64 files, and every read-back figure came out as above.
-- The typical corner is not read back, and the comparison covers the worst setup and hold slack of each mode and corner, not every path.
+- The typical files are read back but compared with no flow report, and the comparison covers the worst setup and hold slack of each mode and corner, not every path.
 - The inventory compares objects by name, not by kind, and sorts the ``-through`` lists of an exception, so it would not see a clock turned into a port of the same name or a reordered ``-through``. None of the levels' own files uses ``-through``.
 - No other timer has read the plain files. Sign-off's effective constraints are written in ns and were compared only for their case values.

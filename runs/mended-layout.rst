@@ -173,6 +173,8 @@ read functional setup at SS back as +10.35 ps against the flow's +3.2 ps,
 7.15 ps beyond the 5 ps bound (revision B's top +8.89 ps), with one
 reference register for both corners; a trial with the register nearest
 the mean at SS alone (``HANDOFF_CORNERS=slow``) agreed at SS but read
-hold at FF as -7.37 ps against +2.7 ps. Both are listed in
-``signoff/pending``. The whole sign-off run of revision B's top (run
+hold at FF as -7.37 ps against +2.7 ps. Both were listed in
+``signoff/pending``; the plain files are now written one a corner, and
+read back within 0.05 ps of the routed reports (``runs/handoff.rst``,
+section One file a corner). The whole sign-off run of revision B's top (run
 10b's layout); only its ``--only`` checks above were made.

@@ -138,14 +138,14 @@ foreach line [read_lines $reasons] {
 
 # Write the plain file: a title, the units, then the timer's commands less
 # its own heading, each exception under its reason. The library that the
-# timer names for the driving cells is dropped, since it is the slow
-# corner's, and identical lines that the corners repeat are written once.
+# timer names for the driving cells is dropped, as the level's own file
+# names none, and identical lines that the timer repeats are written once.
 set child [plain_interp]
 set plain [list "# $title" "#" \
   "# Written by the timer from $from" \
   "# with the mode resolved as sign-off runs it and nothing left to a helper" \
   "# or the environment. Port delays count from the register nearest the" \
-  "# mean clock arrival at the slow and fast corners, named by -reference_pin." \
+  "# mean clock arrival at this file's corner, named by -reference_pin." \
   "# Read the parasitics after this file. Times are in ps, capacitance in fF." \
   "" "set_units -time ps -capacitance fF"]
 set written {}

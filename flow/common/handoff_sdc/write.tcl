@@ -7,22 +7,14 @@ set source_sdc $::env(SDC_FILE)
 set prefix $::env(HANDOFF_PREFIX)
 file mkdir [file dirname $prefix]
 
-# Read the routed design with the slow and fast cells and the hand-off
-# parasitics of each corner, so that the port budgets count from the
-# register nearest the mean clock arrival at both corners. HANDOFF_CORNERS
-# can name one corner instead, which reproduces that corner's routed
-# report exactly.
-set corners [expr {[info exists ::env(HANDOFF_CORNERS)] ? $::env(HANDOFF_CORNERS) : {slow fast}}]
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
-}
+# Read the routed design with one corner's cells and hand-off parasitics
+# alone, so that the port budgets count from the register nearest that
+# corner's mean clock arrival, as the flow's routed report of the corner
+# does
+set corner $::env(HANDOFF_CORNER)
+read_corner_libraries $corner
 read_db $build_dir/6_final.odb
-foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_[string toupper $corner]_SPEF)
-}
+read_spef $::env(HANDOFF_SPEF)
 
 # Resolve the mode as sign-off does, with the clock trees built
 set ::env(SIGNOFF_MODE) $mode

@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: signed off but for revision B's top.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10b); revision B's partition is signed off (run 9s, **SIGNOFF PASS**, 30 checks), and revision B's top has had no whole sign-off run (see Status). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, and the top's plain hand-off constraints, which read back up to 7.15 ps from the routed report; both are listed as open. Release 1.0 stays the last state signed off at every level of both revisions together; the second table below gives its figures. What stays open is listed under [Status](#status).
+**Status of main: signed off but for revision B's top.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10b); revision B's partition is signed off (run 9s, **SIGNOFF PASS**, 30 checks), and revision B's top has had no whole sign-off run (see Status). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0 stays the last state signed off at every level of both revisions together; the second table below gives its figures. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
@@ -29,6 +29,7 @@ Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
 | Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
 | Revision B, both levels | metal only, signed off | partition **SIGNOFF PASS**, 30 checks, setup +12.2 ps, hold +5.5 ps; top: 22 spare cells, 43 nets routed again, flow setup +3.2 ps, hold +2.7 ps, sign-off `frozen`, `electrical`, `slack`, `corners` passed with `--only`, no whole run; own limits pass (`make check-revb-limits`) | runs 9, 9s, 10 and 10b |
 | Size (estimates) | partition about 55,000, top about 60,600 | partition 53,750, top 62,643 synthesized standard cells | runs 6 and 7 |
+| Hand-off constraints | plain SDC that an integrator's timer reads | one file for each level, mode, corner and revision (24), written by the timer with sign-off's mode resolved and one corner loaded; the slow and fast files read back on the hand-off netlist and parasitics within 0.05 ps of the routed reports (5 ps allowed) | `make handoff-sdc` on runs 6, 8e, 9 and 10b (`runs/handoff.rst`, section One file a corner) |
 
 ### Release 1.0
 
@@ -86,12 +87,11 @@ Revision B takes both changes of the specification with spare cells placed in re
 
 CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. Main's `.ci/run` adds `make test-unit` (39 steps) and the top's new stages, and has not been run. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
 
-Open (`signoff/pending` lists the partition's utilization and the tops' hand-off constraints; no locked limit was found to misstate the requirements):
+Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
 - Revision B's top on main's layout has had no whole sign-off run (about two and a half hours here, after revision B's partition passed, run 9s). Sign-off with `--only` on revision B's top (run 10b) passed `frozen`, `electrical`, `slack` and `corners`; on run 10 its `slack` check had found one hold miss of 0.13 ps in a scan link between two spare flops, which a spare buffer mended (commit fd8f8bd).
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main; `make handoff` wrote its 64 files, with the comparison below listed as open. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
-- The top's plain hand-off constraints no longer read back within 5 ps of the routed reports on main's layout (`make handoff`, `scripts/handoff_compare.py`): with one reference register for both corners, the nearest the mean at SS and FF together, functional setup at SS reads +10.35 ps against the flow's +3.2 ps (7.15 ps apart); with the register nearest the mean at SS alone, setup at SS agrees but hold at FF reads -7.37 ps against +2.7 ps. The port-register clock buffers of commit 2e2f187 moved the corners' means apart. Revision B's top reads +8.89 ps against +3.2 ps. One file of constraints a corner would mend it; it is not done. Both are listed in `signoff/pending`, and the comparison now holds a failure to that list as the project's other checks do, so that CI passes it as open.
 - The top's hold at FF is thin in the flow (+2.7 ps in both revisions; +6.1 ps in revision A's sign-off), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
 - The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
 
@@ -99,7 +99,7 @@ Open (`signoff/pending` lists the partition's utilization and the tops' hand-off
 - The top holds 78 flops that keep a constant and 360 tag flops that duplicate others in the run FIFOs (`runs/top-size.rst`). They serve no function. The RTL is frozen and revision B is a metal-only change, so they were not removed; removing them means a new RTL, synthesis and closure of the top.
 - The DRC deck judges a sample of the windows (the top's 429 of 2,145, the partition's 56 of 280, its default draw); the others are not judged.
 - The top's whole sign-off run needs more memory than this 47 GB machine has: in the release run, memory and swap in use together reached 70.9 GB in revision B's top run and 58.5 GB in revision A's, with a 24 GB swap file (`runs/release.rst`). `make signoff` needs such a swap file, and nothing else running beside it.
-- The typical corner of the plain hand-off constraints is not read back, and no timer other than this project's has read them (`runs/handoff.rst`, section Not done).
+- The plain hand-off constraints of the typical corner are read back but compared with no flow report, as the flow writes none at that corner, and no timer other than this project's has read the plain files (`runs/handoff.rst`, section Not done).
 
 ## Using it
 
@@ -121,7 +121,7 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 | `make test-checks` | Bad-input tests of the reset and equivalence checks (`make test-check-reset`, `make test-check-equiv`) |
 | `make test-scan-faults` | The seven causes of a broken chain planted in revision B's routed top netlist, each of which the scan check must fail and name (after `make check-scan-revb`) |
 | `make check-revb-limits`, `make test-revb-limits` | Revision B's own limits from each level's change list and routed databases (gates a change, no cell added, moved, resized or swapped, spare flops on existing leaves and chains), and their bad-input tests |
-| `make handoff-sdc`, `make test-handoff` | The plain hand-off constraints of each level, mode and revision, read back and compared with the routed reports, and their bad-input tests |
+| `make handoff-sdc`, `make test-handoff` | The plain hand-off constraints of each level, mode, corner and revision, read back and compared with the routed reports, and their bad-input tests |
 | `make test-mutants` | The survivors of sign-off's mutant draws, each applied to a copy of the RTL and settled by a unit bench or a proof |
 | `make test-unit` | Bad-input runs of the unit benches: each bench run on a copy of its unit with one planted fault, which it must fail and name (`tests/cases/unit/faults.toml`) |
 | `make size-breakdown`, `make size-growth`, `make test-size` | The top's synthesized and routed cells by unit and kind; the count at each RTL change; bad-input tests |
