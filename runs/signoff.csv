@@ -40,16 +40,16 @@ kmb_top,synth_cells,62643
 kmb_top,timed_endpoints,92431
 kmb_top,wire_length_um,940775
 kmb_top_revb,bench_chunk_cycles,3842
-kmb_top_revb,cell_area_um2,12871.1
+kmb_top_revb,cell_area_um2,13433.8
 kmb_top_revb,core_area_um2,206121
 kmb_top_revb,die_area_um2,208904
-kmb_top_revb,excepted_endpoints,110
-kmb_top_revb,exceptions,16
-kmb_top_revb,hold_slack_ns,0.008372
+kmb_top_revb,excepted_endpoints,34978
+kmb_top_revb,exceptions,15
+kmb_top_revb,hold_slack_ns,0.006087
 kmb_top_revb,max_delays_ns,10.909
 kmb_top_revb,period_ns,0.909
-kmb_top_revb,power_mw,414.537
-kmb_top_revb,setup_slack_ns,0.003845
-kmb_top_revb,synth_cells,60724
-kmb_top_revb,timed_endpoints,74714
-kmb_top_revb,wire_length_um,925224
+kmb_top_revb,power_mw,416.172
+kmb_top_revb,setup_slack_ns,0.008038
+kmb_top_revb,synth_cells,62571
+kmb_top_revb,timed_endpoints,92466
+kmb_top_revb,wire_length_um,941536
