@@ -378,7 +378,7 @@ Each row is a run of the flow or the bench that decided something. Slack is at t
      - ``mended-layout.rst``
    * - kmb_join, kmb_top revision B
      - b1f7610, fd8f8bd
-     - Mended design, runs 9, 10 and 10b: metal change made again; the top's scan link buffered after sign-off's slack check found a 0.13 ps hold miss on run 10; partition whole sign-off run 9s: SIGNOFF PASS, 30 checks; no whole run of the top
+     - Mended design, runs 9, 10 and 10b: metal change made again; the top's scan link buffered after sign-off's slack check found a 0.13 ps hold miss on run 10; whole sign-off runs 9s (partition) and 10s (top): SIGNOFF PASS, 30 checks each
      - +7.9, +3.2 (flow)
      - 0
      - +6.0, +2.7 (flow, FF)

@@ -125,6 +125,9 @@ Findings
 * Case analysis hides the nets behind ``test_mode`` from the flow's slew
   count, while sign-off's electrical check counts them (stage
   ``5_13_slew``).
+   * - 10s
+     - top revision B whole sign-off run on run 10b's layout (commit fd8f8bd), main at commit 8927072, 6 jobs, ``--record``
+     - **SIGNOFF PASS**, 30 checks passed (antenna, rebuilt, faults and record not applicable; record written): setup +8.0 ps at SS, hold +6.1 ps at FF, 416.2 mW, drop 0.51%, clock pin slew 56.5 ps at TT, no cell added, removed, moved or resized and 43 nets routed again (``frozen``), no DRC marker in the 429 windows drawn, in 2 h 29 min
 
 Sign-off excerpts
 -----------------
@@ -165,6 +168,20 @@ commit b1f7610's layout, some lines and the last::
     figures: bench_chunk_cycles=3842 synth_cells=62643 die_area_um2=2.089e+05 core_area_um2=2.0612e+05 cell_area_um2=13434 wire_length_um=9.4077e+05 power_mw=417.7 period_ns=0.909 setup_slack_ns=0.008038 hold_slack_ns=0.006148 timed_endpoints=92431 exceptions=15 excepted_endpoints=34956 max_delays_ns=10.909
     SIGNOFF PASS kmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Run 10s, ``make signoff-kmb_top_revb SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``
+on main at commit 8927072 with run 10b's layout, some lines and the last::
+
+    PASS  frozen       7 of 7 items passed, 670 s
+    PASS  electrical   13 of 13 items passed, 1234 s
+    PASS  slack        42 of 42 items passed, 1249 s
+    PASS  corners      11 of 11 items passed, 1253 s
+    PASS  clocks       16 of 16 items passed, 4010 s
+    PASS  drc          3 of 3 items passed, 8931 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_chunk_cycles=3842 synth_cells=62571 die_area_um2=2.089e+05 core_area_um2=2.0612e+05 cell_area_um2=13434 wire_length_um=9.4154e+05 power_mw=416.17 period_ns=0.909 setup_slack_ns=0.008038 hold_slack_ns=0.006087 timed_endpoints=92466 exceptions=15 excepted_endpoints=34978 max_delays_ns=10.909
+    SIGNOFF PASS kmb_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Not done
 --------
 
@@ -176,5 +193,7 @@ the mean at SS alone (``HANDOFF_CORNERS=slow``) agreed at SS but read
 hold at FF as -7.37 ps against +2.7 ps. Both were listed in
 ``signoff/pending``; the plain files are now written one a corner, and
 read back within 0.05 ps of the routed reports (``runs/handoff.rst``,
-section One file a corner). The whole sign-off run of revision B's top (run
-10b's layout); only its ``--only`` checks above were made.
+section One file a corner).
+
+The DRC deck ran on 429 of the top's 2,145 windows in runs 8s and 10s,
+its default draw; the other windows were not judged.

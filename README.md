@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: signed off but for revision B's top.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10b); revision B's partition is signed off (run 9s, **SIGNOFF PASS**, 30 checks), and revision B's top has had no whole sign-off run (see Status). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0 stays the last state signed off at every level of both revisions together; the second table below gives its figures. What stays open is listed under [Status](#status).
+**Status of main: signed off at every level of both revisions.** Release 1.0 (commit a77a61c) broke three rules of the interface in legal operation and left `scan_en` untimed at the top (doc/design_review.rst, rows D1 to D4). Main mends them (commit 5b64020; the bench run `halt_core_reset,empty_stall,chunk_count` fails on Release 1.0's RTL and passes on main's) and both levels were laid out again (`runs/mended-layout.rst`). Both levels of revision A are signed off on main's layouts: the partition's whole sign-off run ended **SIGNOFF PASS** with 29 checks (run 6s, setup +12.2 ps, hold +5.5 ps), and the top's with 29 checks (run 8s on commit b1f7610's layout, setup +8.0 ps at SS, hold +6.1 ps at FF, no DRC marker in the 429 windows drawn, 0 router markers). Revision B's metal change is made again on both new layouts (runs 9 and 10b), and both its levels are signed off: the partition's whole run ended **SIGNOFF PASS** with 30 checks (run 9s), and the top's with 30 checks (run 10s, setup +8.0 ps at SS, hold +6.1 ps at FF, no cell added, removed, moved or resized, 43 nets routed again). The project's own checks pass on main's layouts except the partition's starting utilization, 58.25% against 58%, which is listed as open. Release 1.0's figures are in the second table below. What stays open is listed under [Status](#status).
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
@@ -27,7 +27,7 @@ Runs of `runs/mended-layout.rst`, on 8 threads, this machine (15 cores, 47 GB).
 | Partition starting utilization | 58% | **58.25%, missed** (53,750 cells of 8,130.0 um2 in the outline fixed at RTL freeze; listed in `signoff/pending`) | floorplan check, run 6 |
 | Top router markers, slew, load | none | 0 markers; no slew, load or fanout miss with or without case analysis | run 8e |
 | Spare cells, SLVT share, IR drop at the top | 2 to 3% within 50 um; at most 25%; 1% a rail, 2% summed | spares 2.33%, farthest cell 38.2 um; SLVT 10.94%; drop 0.36% / 0.42%, summed with the partition 0.73% / 0.88% | `make targets` on run 8e |
-| Revision B, both levels | metal only, signed off | partition **SIGNOFF PASS**, 30 checks, setup +12.2 ps, hold +5.5 ps; top: 22 spare cells, 43 nets routed again, flow setup +3.2 ps, hold +2.7 ps, sign-off `frozen`, `electrical`, `slack`, `corners` passed with `--only`, no whole run; own limits pass (`make check-revb-limits`) | runs 9, 9s, 10 and 10b |
+| Revision B, both levels | metal only, signed off | partition **SIGNOFF PASS**, 30 checks, setup +12.2 ps, hold +5.5 ps; top **SIGNOFF PASS**, 30 checks, setup +8.0 ps, hold +6.1 ps, 22 spare cells, 43 nets routed again, 416.2 mW, drop 0.51% (flow +3.2 ps, +2.7 ps); own limits pass (`make check-revb-limits`) | runs 9, 9s, 10b and 10s |
 | Size (estimates) | partition about 55,000, top about 60,600 | partition 53,750, top 62,643 synthesized standard cells | runs 6 and 7 |
 | Hand-off constraints | plain SDC that an integrator's timer reads | one file for each level, mode, corner and revision (24), written by the timer with sign-off's mode resolved and one corner loaded; the slow and fast files read back on the hand-off netlist and parasitics within 0.05 ps of the routed reports (5 ps allowed) | `make handoff-sdc` on runs 6, 8e, 9 and 10b (`runs/handoff.rst`, section One file a corner) |
 
@@ -71,7 +71,7 @@ The RTL was frozen as it stands at commit 0c7629d, this repository's first commi
 
 Commit 5b64020 changes the RTL after the freeze to mend defects D1 to D3 (doc/design_review.rst), and keeps the frozen outline. The top's flow gained stages on the routed design for that layout (commits 2e2f187 and b1f7610, `runs/mended-layout.rst`): a buffer ahead of the port registers of each clock leaf that routing left early, a shift-mode hold repair that leaves the functional inputs alone, a last setup repair that keeps every buffer, hold mends at the data pin where setup has room, and slew repair on the nets that case analysis hides.
 
-Closed in Release 1.0 (commit a77a61c; on main, revision A at both levels and revision B's partition are signed off again):
+Closed in Release 1.0 (commit a77a61c; on main, both levels of both revisions are signed off again):
 
 - The specification (`doc/`), reference model, RTL of every unit, the self-checking testbench (fifteen checks over eleven runs pass in Verilator and Poppy), coverage and mutants as sign-off measures them (`doc/verification.rst`).
 - Synthesis, layout to GDS with no router marker, views written one corner a session, and constraints for both modes, at both levels and in both revisions.
@@ -89,10 +89,10 @@ CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an 
 
 Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
-- Revision B's top on main's layout has had no whole sign-off run (about two and a half hours here, after revision B's partition passed, run 9s). Sign-off with `--only` on revision B's top (run 10b) passed `frozen`, `electrical`, `slack` and `corners`; on run 10 its `slack` check had found one hold miss of 0.13 ps in a scan link between two spare flops, which a spare buffer mended (commit fd8f8bd).
+- Main's four whole sign-off runs (6s, 8s, 9s and 10s) were made one by one on the layouts in the build folder, without `--release`, and not as one `make signoff` from a clean clone, which rebuilds every level first (about four hours here with 24 GB of swap). Release 1.0 is the last state that passed such a run.
 - On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main; `make handoff` wrote its 64 files, with the comparison below listed as open. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
-- The top's hold at FF is thin in the flow (+2.7 ps in both revisions; +6.1 ps in revision A's sign-off), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
+- The top's hold at FF is thin in the flow (+2.7 ps in both revisions; +6.1 ps in both revisions' sign-off), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
 - The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
 
 - Mutants 92 (partition, control draw) and 106 (top, control draw) survive. Their proofs found that a core reset copies a stale register into the output through the clock gates that the reset opens, so both change data while valid is low, which the interface leaves free, so a test at the ports may not judge it, and no proof settles them (`runs/mutants.rst`). Mutant 106 is proved to change no valid beat; the same proof of 92 was undecided.
