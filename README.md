@@ -85,12 +85,12 @@ Margins are thin at the top: setup +3.8 ps at SS (`egress_tready` into the outpu
 
 Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top, three flops and four gates of a core cluster and four flops and ten gates of the fabric cluster beside `kmb_regs` make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again; sign-off's frozen check finds no change of placement, clock tree, base layers, pins or outline, its RTL and equivalence checks prove the layouts equal to the patched RTL, the GDS comparison finds changes on metal and via layers alone, and `make check-revb-limits` finds no cell added, moved, resized or swapped and every used spare flop on an ungated leaf of revision A's tree and in its scan chain. The bench's revision B checks of the overflow bit found that the interface promised a longer hold than the design gives; the interface was corrected (doc/verification.rst, section Revision B).
 
-CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. Main's `.ci/run` adds `make test-unit` (39 steps) and the top's new stages, and has not been run. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
+CI on Release 1.0's tree: `.ci/run` on a clean clone of commit f0eed33, with an empty HOME and nothing else running, passed all 38 steps in 2,029 s (33.8 min), with memory in use peaking at 40.3 GB and no swap. The chain of flows takes 1,079 s (partition 211 s, top 654 s, revision B's top 214 s; revision B's partition, 105 s, runs beside the top). The longest step is the top's mutants (`make mutants-kmb_top`, 2,028 s on six cores, started first), which runs from the first second to the last and sets the total above the 30-minute aim. Step times are printed at the end of each run, with each step's log in `build/ci`. On main (commit 18b7bcb), `.ci/run` on a clean clone with an empty HOME and nothing else running passed all 39 steps in 3,539 s (59 min); the top's mutants took 2,234 s and the chain of flows 2,403 s (partition 886 s, top 1,181 s, revision B's top 336 s). An earlier run on commit 8927072 failed one step, `make test-scan-faults`, whose cases named the routed netlist's own cell names, which the new layout had given to other cells; commit 4eefaed names them by reference. An earlier try on commit 3178abe failed 5 steps because lanes side by side raced on the layout settings stamp, and then built the top twice at once; commit f0eed33 fixes both.
 
 Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
 - Main's four whole sign-off runs (6s, 8s, 9s and 10s) were made one by one on the layouts in the build folder, without `--release`, and not as one `make signoff` from a clean clone, which rebuilds every level first (about four hours here with 24 GB of swap). Release 1.0 is the last state that passed such a run.
-- On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main; `make handoff` wrote its 64 files, with the comparison below listed as open. CI has not run main. The bench's twelve runs take 59 s in sign-off, over its guide of 40 s.
+- On main's layouts (runs 6 and 8e), `make checks` passed scan shift at both levels (16 chains each), the four-state reset check and equivalence at both levels; `make check-scan-revb` and `make check-revb-limits` passed; `make targets` passed but for the utilization below. `make test-unit` (67 of 67), `make test-mutants` (11 of 11 as expected) and `make test-check-reset` (16 of 16) passed on main; `make test-scan-faults` passed 9 of 9 and `make handoff` wrote 96 files (the plain constraints now one file a corner), on run 10b's netlists. The bench's twelve runs take 59 to 94 s in sign-off (94 s in run 10s), over its guide of 40 s.
 - The partition's starting utilization on main is 58.25% in the outline fixed at RTL freeze, over the specification's 58%, because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - The top's hold at FF is thin in the flow (+2.7 ps in both revisions; +6.1 ps in both revisions' sign-off), on `egress_tready` into the output registers, whose setup at SS and hold at FF share a narrow window.
 - The front-end period bound (at most 3,200 cycles a full chunk, about n + 100 for n voxels) rests on the front-end unit bench's full chunks (3,172 cycles) and on the RTL's pass latencies; the n + 100 figure for smaller chunks was measured outside the repository's benches and has no run of its own.
