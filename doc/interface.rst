@@ -46,7 +46,7 @@ Fabric reset
 
 A fabric reset alone clears the register file and the interrupt. The core goes on: it finishes every chunk that it holds, and ``CTRL.halt`` reads 0 on the core side within four core cycles. A chunk that ends while the fabric domain is in reset is counted in ``CHUNKS`` and sets ``STATUS.done`` once the reset ends, within 16 fabric cycles. A chunk whose ``tlast`` beat leaves egress fewer than 16 fabric cycles before ``fabric_rst_n`` falls is counted either before the reset, which clears it, or after the reset.
 
-The fabric domain takes the core's count of completed chunks as its new start while the core logic is in reset, and for 12 core cycles after. If the core logic enters reset while ``fabric_rst_n`` is low, the chunks that ended earlier in that fabric reset are therefore not counted. At power-up, assert ``core_rst_n`` with both clocks running, and release ``fabric_rst_n`` no earlier than 8 fabric cycles after the core logic enters reset. Otherwise ``CHUNKS`` and ``STATUS.done`` can count chunks that never ended.
+The fabric domain takes the core's count of completed chunks as its new start while the core logic is in reset, and for 12 core cycles after. If the core logic enters reset at least two fabric cycles before the last rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is low, the chunks that ended earlier in that fabric reset are therefore not counted. If it enters later, they may be counted. At power-up, assert ``core_rst_n`` with both clocks running, and release ``fabric_rst_n`` no earlier than 8 fabric cycles after the core logic enters reset. Otherwise ``CHUNKS`` and ``STATUS.done`` can count chunks that never ended.
 
 Ingest stream
 -------------
