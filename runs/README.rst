@@ -398,7 +398,10 @@ Release and check records
      - What it holds
    * - release.rst
      - a77a61c
-     - ``make signoff`` on a clean clone with ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the own checks, the targets and the hand-off (64 files), in 3 h 38 min; memory and swap peaked at 70.9 GB
+     - ``make signoff`` on a clean clone with ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the own checks, the targets and the hand-off (64 files), in 3 h 38 min; memory and swap peaked at 70.9 GB. Section Release 1.0 against the targets holds that release's table of targets
+   * - ci.rst
+     - 3178abe to b782b82
+     - ``.ci/run`` on clean clones: the runs that failed and why, Release 1.0's (2,029 s) and main's (3,539 s)
    * - handoff.rst
      - 97c4fcf; collected again in the release run; section One file a corner on main's layouts
      - Plain hand-off constraints of each level, mode and revision, read back within 4.6 ps of the routed reports; on main's layouts one file a corner as well (24), read back within 0.05 ps

@@ -159,3 +159,124 @@ How the clean clone went
 ------------------------
 
 An earlier ``make signoff`` on a clean clone of commit 5bd04b8, on the machine before this one, passed revision A at both levels, the own checks, the targets and the hand-off, but both revision B runs stopped at once: sign-off's configuration of revision B names the patched RTL, which nothing had built in a clean clone. Commit 5163672 makes each revision B run depend on ``make revb-rtl``. That machine was then replaced, so this run started again from nothing.
+
+Release 1.0 against the targets
+-------------------------------
+
+The table below is Release 1.0's (commit a77a61c), as the README gave it until the mended design was signed off. Its figures are not main's; main's are in the README, section Targets and results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Sustained rate at ten neighbours per voxel
+     - at most 4,096 cycles a chunk
+     - 3,842 cycles (``bench_chunk_cycles``) at both levels and revisions
+     - bench in each whole run, release run
+   * - Core clock, partition, setup at SS with 5% OCV
+     - WNS >= 0 at 909 ps
+     - +14.6 ps
+     - partition whole run, release run
+   * - Core clock, partition, hold at FF
+     - WNS >= 0
+     - +5.6 ps
+     - as above
+   * - Partition clock edges and port registers
+     - sign-off's clock check
+     - passed: port registers within 23.6 ps of the mean (45.45 allowed), clock pin slew 34.2 ps at TT (60 allowed)
+     - as above
+   * - Core clock, top, setup at SS
+     - WNS >= 0 at 909 ps
+     - +3.8 ps in sign-off; flow's routed report +2.6 ps; flat timing across the hierarchy +2.9 ps
+     - top whole run, flow and ``make targets``, release run; closure in ``runs/top-closure.rst``
+   * - Core clock, top, hold at SS and FF
+     - WNS >= 0
+     - +8.4 ps (FF) and +23.5 ps (SS) in sign-off; flow +21.9 ps SS, +6.0 ps FF; flat +6.7 ps FF
+     - as above
+   * - Top clock edges and port registers
+     - sign-off's clock check
+     - passed: port registers within 33.6 ps of the mean at SS (45.45 allowed), clock pin slew 45.8 ps at TT (60 allowed)
+     - top whole run, release run
+   * - Top router markers
+     - none
+     - 0
+     - top flow and sign-off ``routing``, release run
+   * - Top DRC
+     - no class beyond a stock block's
+     - none, on the 429 windows that the deck draws of 2,145
+     - top whole run, release run
+   * - ``egress_tready`` to the output registers
+     - 291 ps after the 591 ps budget
+     - met (part of the setup figures above)
+     - as above
+   * - Partition starting utilization
+     - 58%
+     - 57.92%
+     - floorplan check, release run
+   * - Outline
+     - 2:1, twice as tall as wide; die area at most 208,904 um2 at the top and 26,321 um2 in the partition (goals of the locked limits)
+     - top 323.19 x 646.38 um (208,903.6 um2), partition 195.75 x 134.46 um (26,320.5 um2)
+     - sign-off ``goals`` and floorplan check, release run
+   * - Channels between partitions
+     - at most 10 um
+     - 8.004 um
+     - floorplan check, release run
+   * - Pin sides, layers
+     - ingest and AHB-Lite west, egress east; partition M1-M6, top M1-M7
+     - as specified (0 of 705 and 0 of 563 pins misplaced)
+     - floorplan check, both levels, release run
+   * - SLVT share
+     - at most 25% of instances
+     - partition 6.38%, top 6.41% of routed instances
+     - floorplan check, release run
+   * - Static IR drop
+     - 1% per rail at each level, 2% in all
+     - sign-off: partition 0.24% / 0.24%, top 0.51% (VDD) / 0.39% (VSS) at the partitions' centre; own split check on the flow's analysis: top 0.42% / 0.46%, partition 0.55% / 0.38%, summed 0.97% / 0.84%
+     - whole runs and ``make targets``, release run
+   * - Spare cells
+     - 2 to 3% of cell area, none farther than 50 um
+     - partition 2.31%, 19.9 um routed; top 2.43%, 38.9 um routed
+     - floorplan check on the routed levels, release run
+   * - Coverage
+     - 90% lines and branches
+     - partition 100% / 100% with one written exclusion; top 100% / 100% with the same exclusion; the same in revision B
+     - whole runs, release run
+   * - Mutants
+     - sign-off's bars
+     - partition 29 of 30 with 1 more proved (control 16 of 20); top 29 of 30 with 2 more proved equivalent (control 18 of 20, 1 set aside); revision B's partition 28 of 30 with 1 more proved; of the 9 survivors of all draws, 5 killed by unit benches and 2 proved equivalent, 2 open (92, 106)
+     - whole runs, release run; ``make test-mutants``, a084ecc (``runs/mutants.rst``)
+   * - Revision B, partition
+     - metal only, signed off with the same limits
+     - **SIGNOFF PASS**, 29 checks with ``--release``; setup +14.6 ps, hold +5.6 ps; no change of placement, clock tree, base layers or pins
+     - revision B partition whole run, release run (``runs/revb.rst`` for the change)
+   * - Revision B, top
+     - metal only, signed off with the same limits
+     - **SIGNOFF PASS**, 30 checks with ``--release``; setup +3.8 ps, hold +8.4 ps, drop 0.51% / 0.39%, no change of placement, clock tree, base layers or pins, 44 nets routed again
+     - revision B top whole run, release run (``runs/revb.rst`` for the change)
+   * - Revision B, own limits
+     - at most 30 gates a change, from spare cells placed in revision A; no cell added, moved, resized or swapped; spare flops on existing clock leaves and in existing scan chains
+     - partition 1 spare cell (a tie-high); top 21 (7 flops, 14 gates) in two clusters; no cell added, removed, moved, resized or swapped at either level; 7 of 7 flops on ungated leaves of revision A's tree with the same driver, traced from ``scan_in`` to ``scan_out`` in chains 0 and 15
+     - ``make check-revb-limits``, 15fd485 (``runs/revb.rst``, section Own limits); CI
+   * - Revision A against B, layer by layer
+     - changes on metal and via layers only
+     - partition M2 to M5 and V1 to V4; top M2 to M7 and V1 to V6; no other layer differs
+     - ``flow/common/xor.py`` in ``make handoff``, release run
+   * - Partition size (estimate)
+     - about 55,000 instances
+     - 53,162 synthesized cells at ``JOIN_LANES`` = 12
+     - partition whole run, release run
+   * - Top size (estimate)
+     - about 35,000 instances, corrected to about 60,600
+     - 60,584 synthesized standard cells (17,247 flops, 15,302 inverters on flop outputs); 88,805 routed with buffers and spares; 78 flops that hold a constant and 360 duplicated tag flops found (Open)
+     - top whole run, release run; ``make size-breakdown`` on 3915f2a's netlists (``runs/top-size.rst``)
+   * - Hand-off
+     - both revisions' GDS, LEF, Liberty, netlist, parasitics and plain constraints of both levels, spare-cell maps, comparison
+     - 64 files in ``build/handoff`` (listed in ``doc/integration.rst``, section Hand-off views)
+     - ``make handoff``, release run
+   * - Hand-off constraints
+     - plain SDC that an integrator's timer reads
+     - each level, mode and revision written by the timer with sign-off's mode resolved; read back on the hand-off netlist and parasitics, worst slack within 4.6 ps of the routed reports (5 ps allowed)
+     - ``make handoff``, release run (``runs/handoff.rst``)
