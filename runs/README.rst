@@ -396,6 +396,9 @@ Release and check records
    * - Record
      - Commit
      - What it holds
+   * - clean-run.rst
+     - d9a3a96
+     - ``make signoff`` of main on a clean clone, without ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the same figures as runs 6s, 8s, 9s and 10s, the own checks, targets and hand-off (96 files), the partition's utilization held open, in 4 h 10 min; memory and swap peaked at 61.3 GB
    * - release.rst
      - a77a61c
      - ``make signoff`` on a clean clone with ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the own checks, the targets and the hand-off (64 files), in 3 h 38 min; memory and swap peaked at 70.9 GB. Section Release 1.0 against the targets holds that release's table of targets

@@ -4,7 +4,7 @@ Frostline-KMB is the sparse-convolution kernel-map builder of an autonomous-driv
 
 ![Top level as routed: run SRAMs and front end on the west, the four partitions, the egress block on the east](runs/kmb_top_final.png)
 
-**Status of main: signed off at every level of both revisions**, each in a whole sign-off run on main's layouts (runs 6s, 8s, 9s and 10s in the table below). Main mends four defects of Release 1.0 (commit a77a61c; doc/design_review.rst, rows D1 to D4) in commit 5b64020, and both levels were laid out again (`runs/mended-layout.rst`). What stays open is listed under [Status](#status). Release 1.0's own figures are in `runs/release.rst`.
+**Status of main: signed off at every level of both revisions**, each in a whole sign-off run on main's layouts (runs 6s, 8s, 9s and 10s in the table below), and again in one `make signoff` from a clean clone of commit d9a3a96, which rebuilt every level and gave the same figures (`runs/clean-run.rst`). Main mends four defects of Release 1.0 (commit a77a61c; doc/design_review.rst, rows D1 to D4) in commit 5b64020, and both levels were laid out again (`runs/mended-layout.rst`). What stays open is listed under [Status](#status). Release 1.0's own figures are in `runs/release.rst`.
 
 The repository's history starts at commit 0c7629d, which holds the whole tree of an earlier history that was not kept. Commits that the records name and that are older than 0c7629d (such as 4c85ff7, 66b88ab or 08ece9a) belong to that earlier history and cannot be checked out here; the records mark them so.
 
@@ -49,13 +49,14 @@ Closed on main:
 - The hand-off (`make handoff`, 96 files): both revisions' GDS, abstract, Liberty of three corners, netlist, parasitics and plain constraints of each mode and corner for the top and the partition, with the spare-cell maps and the layer-by-layer comparison (`runs/handoff.rst`; `doc/integration.rst` lists every file).
 - The survivors of sign-off's mutant draws: of nine, five are killed by unit benches and two proved equivalent on their unit (`make test-mutants`, 11 of 11 as expected on main; `runs/mutants.rst`).
 - The top's size, broken down by unit and kind of cell (`make size-breakdown`, `runs/top-size.rst`).
+- One `make signoff` on a clean clone of commit d9a3a96, with an empty build folder: every level of both revisions rebuilt from its sources, SIGNOFF PASS at all four (28, 29, 29 and 30 checks; `lock` is not applicable in a clone), the own checks, targets and hand-off, and the same figures as runs 6s, 8s, 9s and 10s, in 4 h 10 min; the floorplan and targets checks failed on the partition's utilization alone, which `signoff/pending` holds open, and make exited 0 (`runs/clean-run.rst`).
 - CI: `.ci/run` on a clean clone of commit 18b7bcb, with an empty HOME, passed all 39 steps in 3,539 s (`runs/ci.rst`).
 
 Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top the change takes 22 spare cells: three flops and five gates of a core cluster, a BUFx2 in the scan link among them, and four flops and ten gates of the fabric cluster beside `kmb_regs`; they make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again, and sign-off's RTL and equivalence checks prove the layouts equal to the patched RTL; the table gives what the frozen check, the GDS comparison and `make check-revb-limits` found.
 
 Open (`signoff/pending` lists the partition's utilization; no locked limit was found to misstate the requirements):
 
-- Main's four whole sign-off runs (6s, 8s, 9s and 10s) were made one by one on the layouts in the build folder, without `--release`, and not as one `make signoff` from a clean clone, which rebuilds every level first (about four hours here with 24 GB of swap). Release 1.0 is the last state that passed such a run (`runs/release.rst`).
+- Main's sign-off runs were made without `--release`, which allows no open item, because of the partition's utilization below. Release 1.0 is the last state that passed a `make signoff` with `--release` (`runs/release.rst`).
 - The partition's starting utilization, in the outline fixed at RTL freeze, is over the specification's 58% (see the table), because the mended RTL synthesizes 1.1% more cells (53,750 against 53,162). The project's floorplan and targets checks fail on it, and it is listed in `signoff/pending`, so CI passes those steps as open.
 - Margins are thin at the top, in the flow's routed reports of both revisions (see the table): `egress_tready`'s paths into the egress output registers have the worst hold at FF and +10.6 ps of setup at SS, so their setup and hold share a narrow window.
 - The bench's twelve runs take 59 to 94 s each in sign-off (94 s in run 10s), over their guide of 40 s.
@@ -63,7 +64,7 @@ Open (`signoff/pending` lists the partition's utilization; no locked limit was f
 - Mutants 92 (partition, control draw) and 106 (top, control draw) survive. Their proofs found that a core reset copies a stale register into the output through the clock gates that the reset opens, so both change data while valid is low, which the interface leaves free, so a test at the ports may not judge it, and no proof settles them (`runs/mutants.rst`). Mutant 106 is proved to change no valid beat; the same proof of 92 was undecided.
 - The top holds 78 flops that keep a constant and 360 tag flops that duplicate others in the run FIFOs (`runs/top-size.rst`, found on the frozen RTL's netlist). The units that hold them (egress slices, sorter, ingest, merge) are unchanged on main, and `make size-breakdown` on main's synthesized top still finds the 24 groups of four tag flops on one data net. They serve no function and break no target. They were not removed because main's RTL change was kept to defects D1 to D3; removing them changes four more units and means a new synthesis and closure of the top in both revisions.
 - The DRC deck judges a sample of the windows (the top's 429 of 2,145, the partition's 56 of 280, its default draw); the others are not judged.
-- The top's whole sign-off run needs more memory than this 47 GB machine has: in the release run, memory and swap in use together reached 70.9 GB in revision B's top run (`runs/release.rst`). `make signoff` needs a 24 GB swap file, and nothing else running beside it.
+- The top's whole sign-off run needs more memory than this 47 GB machine has: in the clean-clone run of main, memory and swap in use together reached 61.3 GB in revision A's top run (`runs/clean-run.rst`; 70.9 GB in Release 1.0's run, `runs/release.rst`). `make signoff` needs a 24 GB swap file, and nothing else running beside it.
 - The plain hand-off constraints of the typical corner are read back but compared with no flow report, as the flow writes none at that corner, and no timer other than this project's has read the plain files (`runs/handoff.rst`, section Not done).
 - CI takes 59 to 64 min, over the 30-minute aim, within the 180-minute limit (`runs/ci.rst`).
 
@@ -91,7 +92,7 @@ You need the tools that `tools/README.rst` names (synthesis, place and route, si
 | `make test-mutants` | The survivors of sign-off's mutant draws, each applied to a copy of the RTL and settled by a unit bench or a proof |
 | `make test-unit` | Bad-input runs of the unit benches: each bench run on a copy of its unit with one planted fault, which it must fail and name (`tests/cases/unit/faults.toml`) |
 | `make size-breakdown`, `make size-growth`, `make test-size` | The top's synthesized and routed cells by unit and kind; the count at each RTL change; bad-input tests |
-| `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, for revision A and then revision B, the project's own checks and the hand-off; outside CI. It took 3 h 38 min on 15 cores for Release 1.0 (`runs/release.rst`), and needs 24 GB of swap beside 47 GB of memory |
+| `make signoff` | Every level from its sources to GDS, then `signoff run` at each level, the partition first, for revision A and then revision B, the project's own checks and the hand-off; outside CI. It took 4 h 10 min on 15 cores for main at commit d9a3a96 (`runs/clean-run.rst`), and needs 24 GB of swap beside 47 GB of memory |
 
 `.ci/run` runs all of these but `make signoff` and `make size-growth`, in lanes side by side (the flows of each level in turn, the checks of each level once its flow is done, the bench, coverage, mutants and bad-input tests beside them), and holds each miss to `signoff/pending`; each step writes a log in `build/ci`, and the run ends with each step's time. Build outputs go to `build/`. Each source file takes back the date of its last change of content at every make, so a new checkout redoes only the stages whose inputs changed. Each level also records its layout settings (the `TOP_*` and `JOIN_*` variables), so that a changed one redoes that level.
 
