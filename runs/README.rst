@@ -403,8 +403,8 @@ Release and check records
      - a77a61c
      - ``make signoff`` on a clean clone with ``--release``: SIGNOFF PASS for the partition (28 checks) and the top (29) of revision A and the partition (29) and the top (30) of revision B, the own checks, the targets and the hand-off (64 files), in 3 h 38 min; memory and swap peaked at 70.9 GB. Section Release 1.0 against the targets holds that release's table of targets
    * - ci.rst
-     - 3178abe to b782b82
-     - ``.ci/run`` on clean clones: the runs that failed and why, Release 1.0's (2,029 s) and main's (3,539 s)
+     - 3178abe to 8b1b5b9
+     - ``.ci/run`` on clean clones: the runs that failed and why, Release 1.0's (2,029 s) and main's (3,539 s at 18b7bcb, 2,197 s at 8b1b5b9)
    * - handoff.rst
      - 97c4fcf; collected again in the release run; section One file a corner on main's layouts
      - Plain hand-off constraints of each level, mode and revision, read back within 4.6 ps of the routed reports; on main's layouts one file a corner as well (24), read back within 0.05 ps

@@ -30,5 +30,9 @@ CI runs
      - passed
      - 3,834 s (64 min)
      - CI's own run of main at this commit; its step times are not kept here. Commits after 18b7bcb up to this record change documents only.
+   * - 8b1b5b9
+     - 39 of 39 passed
+     - 2,197 s (36.6 min)
+     - On a new machine of the same size (15 cores, 47 GB), with the build folder empty and nothing else running. The top's mutants took 2,047 s and were the longest step; the chain of flows took 1,671 s (partition 615 s, top 736 s, revision B's top 232 s; revision B's partition, 88 s, ran beside the top). Commits after b782b82 up to this one change documents and run records only.
 
-The 30-minute aim is not met on main: the chain of flows alone takes 40 min, and the top's mutants run beside it for 37 min. The 180-minute limit is met.
+The 30-minute aim is not met on main: the top's mutants, which run beside the chain of flows from the first second, take 34 to 37 min alone, and the chain of flows 28 to 40 min. The 180-minute limit is met.

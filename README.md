@@ -50,7 +50,7 @@ Closed on main:
 - The survivors of sign-off's mutant draws: of nine, five are killed by unit benches and two proved equivalent on their unit (`make test-mutants`, 11 of 11 as expected on main; `runs/mutants.rst`).
 - The top's size, broken down by unit and kind of cell (`make size-breakdown`, `runs/top-size.rst`).
 - One `make signoff` on a clean clone of commit d9a3a96, with an empty build folder: every level of both revisions rebuilt from its sources, SIGNOFF PASS at all four (28, 29, 29 and 30 checks; `lock` is not applicable in a clone), the own checks, targets and hand-off, and the same figures as runs 6s, 8s, 9s and 10s, in 4 h 10 min; the floorplan and targets checks failed on the partition's utilization alone, which `signoff/pending` holds open, and make exited 0 (`runs/clean-run.rst`).
-- CI: `.ci/run` on a clean clone of commit 18b7bcb, with an empty HOME, passed all 39 steps in 3,539 s (`runs/ci.rst`).
+- CI: `.ci/run` on a clean clone of commit 8b1b5b9, with an empty HOME, passed all 39 steps in 2,197 s (`runs/ci.rst`).
 
 Revision B takes both changes of the specification with spare cells placed in revision A. In each partition the window decode's enable net moves from its kept tie-low cell to a spare tie-high cell 18.2 um away. At the top the change takes 22 spare cells: three flops and five gates of a core cluster, a BUFx2 in the scan link among them, and four flops and ten gates of the fabric cluster beside `kmb_regs`; they make the overflow crossing, the sticky bit, its read and its `irq` term (doc/plan.rst, section Revision B as built). Both scripts leave every cell in place and route only the changed nets again, and sign-off's RTL and equivalence checks prove the layouts equal to the patched RTL; the table gives what the frozen check, the GDS comparison and `make check-revb-limits` found.
 
@@ -66,7 +66,7 @@ Open (`signoff/pending` lists the partition's utilization; no locked limit was f
 - The DRC deck judges a sample of the windows (the top's 429 of 2,145, the partition's 56 of 280, its default draw); the others are not judged.
 - The top's whole sign-off run needs more memory than this 47 GB machine has: in the clean-clone run of main, memory and swap in use together reached 61.3 GB in revision A's top run (`runs/clean-run.rst`; 70.9 GB in Release 1.0's run, `runs/release.rst`). `make signoff` needs a 24 GB swap file, and nothing else running beside it.
 - The plain hand-off constraints of the typical corner are read back but compared with no flow report, as the flow writes none at that corner, and no timer other than this project's has read the plain files (`runs/handoff.rst`, section Not done).
-- CI takes 59 to 64 min, over the 30-minute aim, within the 180-minute limit (`runs/ci.rst`).
+- CI takes 37 to 64 min on main (37 min at commit 8b1b5b9), over the 30-minute aim, within the 180-minute limit; the top's mutants alone take 34 min (`runs/ci.rst`).
 
 ## Using it
 
